@@ -1,0 +1,246 @@
+Pieris-REGEN design plan
+========================
+
+Pieris-REGEN is the interference regeneration engine of a small-cell NodeB baseband. It serves
+one sector with two receive antennas. For every scheduled uplink user it rebuilds the received
+signal path by path, from the user's decided symbols, code channels, long scrambling code and the
+path's delay and complex tap, and it sends the sum for each antenna and chip to the canceller.
+The block is built on IHP SG13G2 at 115.2 MHz, thirty times the chip rate.
+
+The ports, registers and every rule that you need to drive and check the engine are given in
+:doc:`interface`. This page gives the structure, the pipelines, the clocks, the floorplan and
+the sizes and margins behind them.
+
+Structure
+---------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Instance
+     - Module
+     - Contents
+   * - ``u_ctrl``
+     - ``regen_ctrl``
+     - AXI4-Lite slave on ``axi_clk``, register file, context and path tables, window
+       sequencer, symbol store and the two halves of the symbol buffer
+   * - ``u_chipsynth``
+     - ``regen_chipsynth``
+     - Four lanes that each build two chips a cycle for one path-antenna stream
+   * - ``u_issuer``
+     - ``regen_issuer``
+     - Re-pairing, crossbar, four update queues, drain merge onto ``cnc_``
+   * - ``u_part0`` to ``u_part3``
+     - ``regen_part``
+     - One quarter of the chip buffer with its read-modify-write pipeline and drain. Hardened
+       once and placed four times.
+   * - ``u_rst_core``, ``u_rst_axi``
+     - ``reset_sync``
+     - Reset synchronizers of the two domains
+
+A stream is one path of one user on one antenna. The sequencer reads the stream's path entry,
+the user's header and its channel entries from the tables and loads them into the first free
+lane. The lane fetches the channels' symbol words, forms the OVSF chips, gains and branch sums,
+scrambles them and hands two chips a cycle to the issuer. The issuer pairs the chips with the
+destination chip pair, which moves by one chip for an odd delay, and writes each update into
+the queue of the partition that holds the pair. Each partition multiplies by the tap and adds
+the products into its chip buffer. After the next swap the partitions drain the window, and the
+issuer merges their four streams in chip order onto ``cnc_``.
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Memory
+     - Macro
+     - Count
+     - Place
+     - Read clock to output, slow corner
+   * - Context table, 256 x 64
+     - ``RM_IHPSG13_1P_256x64_c2_bm_bist``
+     - 1
+     - ``u_ctrl``
+     - 5.15 ns
+   * - Path table, 256 x 64
+     - ``RM_IHPSG13_1P_256x64_c2_bm_bist``
+     - 1
+     - ``u_ctrl``
+     - 5.15 ns
+   * - Symbol buffer half, 512 x 64
+     - ``RM_IHPSG13_1P_512x64_c2_bm_bist``
+     - 2
+     - ``u_ctrl``
+     - 6.42 ns
+   * - Chip buffer quarter half, 512 x 32
+     - ``RM_IHPSG13_2P_512x32_c2_bm_bist``
+     - 4 per partition
+     - ``regen_part``
+     - 6.56 ns
+
+Every macro sits behind a wrapper in ``rtl/lib``. The wrapper registers the read data in a
+flip-flop that is placed at the macro's pins, because the slowest access leaves about 1.5 ns of
+the period. Only the pins that toggle are driven from flip-flops. Bit masks and ``*_DLY`` are
+tied high, unused data inputs are tied low and the BIST pins are tied inactive.
+
+In a partition the four macros are buffer half times chip parity. The word address is the
+antenna and the local pair (9 bits). An update reads port A and writes port B of the two macros
+of the accumulating half, and the drain uses the two macros of the other half, so the drain and
+the accumulation never share a port.
+
+Partition pipeline
+------------------
+
+Edges are counted from the capture of an update in the partition's port register.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Event
+   * - 0
+     - Update captured in the port register
+   * - 1
+     - Port A of both macros of the half samples the read address. First multiply register.
+   * - 2
+     - Read data captured at the macro pins. Rounded and saturated product register.
+   * - 3
+     - Sum register: forward select and saturating add, for I and Q of both chips
+   * - 4
+     - Port B samples the sum, so the word is written
+
+The write comes five edges after the update is on the ``upd_`` pins, within the limit of six.
+An assertion in ``regen_part`` checks the limit in every simulation. A read misses every write
+to the same word that lands on or after its own read edge, which covers the previous three
+updates. The sum register and two history registers each keep both chips' sums with their
+address and a valid bit, and the add takes the newest match in place of the read data. Every
+select is decoded from the addresses one cycle ahead, so only the distance-one select (sum
+register, select, add) closes a one-cycle loop.
+
+Throughput
+----------
+
+A window of 60 streams is 122,880 chip updates. At the required six a cycle that is 20,480
+cycles, against 15,360 at the peak of eight, so the lanes can lose a quarter of their cycles to
+stream changes, symbol fetches, bank conflicts and the tail of the window. The real-time window
+is 61,440 cycles (2,048 chips at 30 cycles a chip), so a drain at one word a cycle (4,096 cycles)
+and the loading have ample time. With all lanes in step a queue holds at most three updates.
+The queue depth therefore sets the size far more than the rate.
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Mode ``func``
+     - Mode ``shift``
+     - Source
+   * - ``clk``
+     - 8.6805 ns
+     - 40 ns
+     - west pin
+   * - ``axi_clk``
+     - 17.361 ns
+     - 40 ns
+     - west pin, same source as ``clk``, rising edges aligned
+
+Both clocks are timed together as related clocks. No path between them is false or multicycle,
+and no synchronizer stands between them. The margins at the slow corner (1.08 V, 125 C) are:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Value
+   * - Setup uncertainty
+     - 0.26 ns
+   * - Hold uncertainty
+     - 0.05 ns
+   * - On-chip variation
+     - 5% early and late on cells and nets
+   * - Setup budget of a ``clk`` stage
+     - 8.68 - 0.26 = 8.42 ns, less 5% on the path
+   * - 2P macro read path
+     - 6.56 ns access, 6.89 ns with derate, leaves about 1.3 ns for flop setup and wire
+   * - Input budgets at the top (``clk``)
+     - ``sym_`` 8.68 - 3.5 = 5.18 ns, ``win_strobe`` 4.38 ns, ``cnc_`` 4.78 ns
+   * - Input budget at the top (``axi_clk``)
+     - 17.36 - 7.8 = 9.56 ns
+
+``clk`` enters on the west edge and runs along the spine to the centre, where it branches to the
+four partition clock pins and the top's own registers. In a partition the clock pin is at the
+port corner with the root clock gate right behind it. The SRAM clock pins are planned to be
+clocked about 0.3 ns ahead of the capture registers, which helps the read path and the input
+hold of the macros (up to 1.04 ns on ``B_DIN`` at the slow corner, 0.40 ns at the fast one).
+
+Clock gating and idle power
+---------------------------
+
+An idle engine must draw at most 15% of its full-load standard-cell power, so the gates sit near
+the root of each tree.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Gate
+     - Enable
+   * - Partition root
+     - Enable register on the ungated clock. It samples ``upd_valid`` and ``ctl_drain_start`` at
+       the pins on the same edge as the port register, is held on by a running or stalled drain
+       and by the clear after reset (reset value 1), and falls only when the pipeline is empty
+       and the clear is done.
+   * - Chip synthesizer and the issuer's lane side
+     - The sequencer's window-active register
+   * - Drain merge
+     - On from drain start until the last ``cnc_`` transfer
+
+Each enable comes straight from a flip-flop with no logic between, because the gates near the
+root leave their enables little slack. Every gate has a test enable that ``test_mode`` holds on.
+
+Scan
+----
+
+Every flip-flop is on a scan chain except the first stages of the reset synchronizers. A
+partition has two chains. The top appends a segment of its own registers to each of the eight
+partition chains, so the eight top chains are close in length. A chain does not mix ``clk`` and
+``axi_clk`` registers without a lockup latch. While ``test_mode`` is high each reset synchronizer
+drives its domain's reset straight from the pin, so a scanned synchronizer stage cannot reset the
+chains in mid-shift. In mode ``shift`` both clocks run at 25 MHz.
+
+Floorplan
+---------
+
+The starting sizes come from 15,000 cells of about 17 um2 for each partition and for the top's
+own logic, at a starting utilization of 52%, counted as standard cells and macros over the core.
+They are redone from the first synthesis.
+
+Partition. The four macros take 4 x 150,650 um2, so the core is about
+(255,000 + 602,600) / 0.52 = 1.65 mm2, which at 1.4:1 is about 1,520 by 1,086 um. The macros are
+a column of two facing pairs on the side away from the ports, one pair for each buffer half. In a
+pair the upper macro is R0 and the lower one MX, so both pin rows face a shared channel that holds
+the capture, forward, add and write logic of that half. The channel starts at 100 um, because the
+forwarding history alone is about 200 flip-flops a half. The channels open toward the logic
+region, which holds the port register, the multipliers and the drain, with the ports at the corner
+that faces the spine and the centre of the die.
+
+Top. ``u_part0`` (R0) and ``u_part1`` (MY) are above the spine, and ``u_part2`` (MX) and
+``u_part3`` (R180) below it, so all four port corners meet at the centre. The plain channels
+between the partitions are at most 40 um. The spine is about 560 um high. Its west end holds the
+symbol buffers as a facing pair beside the control logic and the west pins. Its east end holds
+the context and path tables as a facing pair and the drain merge beside the east pins. Between
+them are the lanes, the issuer and the crossbar queues, each queue at its partition's port corner.
+The die is then about 3.1 by 2.8 mm.
+
+Pins. Control, symbols, strobe, clocks, resets and test pins are on the west edge, and the
+canceller stream is on the east edge. A partition's ports are on its edge facing the spine, at the
+port corner.
+
+Layers and power. Partition signals use Metal1 to Metal5. The partition grid has Metal1 rails,
+Metal5 straps that cross the macros' Metal4 supply pins, and TopMetal1 straps that are its supply
+pins. Top signals use Metal1 to TopMetal1. TopMetal2 straps carry power across the die and drop
+onto the TopMetal1 of the partitions and of the spine. The static drop limit of 3% per rail is
+split into 1.5% in a partition and 1.5% at the top, because the drops of the two levels add. The
+top is fed where its TopMetal2 straps meet the die edge, as the chip's core ring will feed them.

@@ -1,0 +1,91 @@
+include = "signoff/regen_top.limits.toml"
+design = "designs/regen_top.json"
+related_clocks = [["clk", "axi_clk"]]
+
+[files]
+synth = "build/regen_top/synth.v"
+odb = "build/regen_top/final.odb"
+gds = "build/regen_top/final.gds"
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
+
+[[macro]]
+name = "regen_part"
+lef = "build/regen_part/views/regen_part.lef"
+gds = "build/regen_part/final.gds"
+lib = { slow = "build/regen_part/views/regen_part_slow.lib", typical = "build/regen_part/views/regen_part_typ.lib", fast = "build/regen_part/views/regen_part_fast.lib" }
+
+[[mode]]
+name = "func"
+sdc = ["constraints/regen_top/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/regen_top/shift.sdc"]
+
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in and stitched after the floorplan"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["rst_n", "axi_rst_n"]
+modes = ["func"]
+reason = "asynchronous reset pins, each sampled by its own domain's reset synchronizer"
+
+[[timing.port]]
+name = "s_axi_*"
+modes = ["shift"]
+input_ns = [0.0, 7.8]
+output_ns = [0.0, 7.8]
+
+[[timing.port]]
+name = "irq"
+modes = ["shift"]
+output_ns = [0.0, 7.8]
+
+[[timing.port]]
+name = "sym_*"
+modes = ["shift"]
+input_ns = [0.0, 3.5]
+output_ns = [0.0, 3.5]
+
+[[timing.port]]
+name = "win_strobe"
+modes = ["shift"]
+input_ns = [0.0, 4.3]
+
+[[timing.port]]
+name = "cnc_*"
+modes = ["shift"]
+input_ns = [0.0, 3.9]
+output_ns = [0.0, 3.9]
+
+[[timing.port]]
+name = "scan_in"
+modes = ["func"]
+input_ns = [0.0, 2.6]
+
+[[timing.port]]
+name = "scan_out"
+modes = ["func"]
+output_ns = [0.0, 2.6]
+
+[[timing.port]]
+name = "scan_in"
+modes = ["shift"]
+input_ns = [0.0, 12.0]
+
+[[timing.port]]
+name = "scan_out"
+modes = ["shift"]
+output_ns = [0.0, 12.0]
