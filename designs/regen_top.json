@@ -61,9 +61,19 @@
     "data": [
       "tests/cases"
     ],
-    "seconds": 40,
+    "seconds": 10,
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=forwarding",
+      "+test=drain",
+      "+test=core_reset",
+      "+test=axi_reset",
+      "+test=overrun",
+      "+test=table_rule",
+      "+test=saturation",
+      "+test=edges",
+      "+test=registers",
+      "+test=idle"
     ]
   },
   "spec": "doc/interface.rst",

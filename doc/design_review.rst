@@ -23,7 +23,7 @@ in :doc:`verification`.
      - serious
      - The add forwards from the sum register and two history registers, which cover every
        earlier update whose write lands on or after the read edge.
-     - TEST_R1
+     - ``forwarding``
    * - R2
      - Window N has 60 streams and window N+1 four or none. The drain merge sat behind the
        issuer's gate, so it stopped early or never started, and window N+2 added onto window
@@ -31,28 +31,28 @@ in :doc:`verification`.
      - serious
      - The drain merge has its own gate, on from drain start to the last ``cnc_`` transfer. The
        partition's enable covers a stalled drain.
-     - TEST_R2
+     - ``drain``
    * - R3
      - After ``rst_n`` the partition's enable register was 0, so the clear behind the root gate
        never ran and the first window waited for ever.
      - serious
      - The enable register resets to 1 and stays on until the clear is done and the pipeline
        is empty. It samples ``upd_valid`` at the pin.
-     - TEST_R3
+     - ``core_reset``
    * - R4
      - A strobe before window done, or during a long canceller stall, swapped the halves, so
        late updates and the drain's zero write-back shared a half.
      - serious
      - Such a strobe is an overrun. The swap waits for window done and drain done, and
        ``sym_ready`` stays low after ``sym_last`` until the swap.
-     - TEST_R4
+     - ``overrun``
    * - R5
      - A host write to path entry 40 for the next window, while the sequencer had handed out 30
        streams, changed stream 40 of the running window without any error.
      - serious
      - ``SEQ_POSITION`` is readable, and a write at or above it is refused with SLVERR and
        counted.
-     - TEST_R5
+     - ``table_rule``
    * - R6
      - A scanned reset synchronizer stage drove its domain's resets, so shifting 0101 cleared
        every register in mid-shift.
@@ -65,7 +65,7 @@ in :doc:`verification`.
        saturated.
      - minor
      - The rounded product saturates to 16 bits.
-     - TEST_R7
+     - ``saturation``
    * - R8
      - The first pipeline table wrote six edges after the port register and called it five.
      - minor
@@ -86,14 +86,14 @@ in :doc:`verification`.
      - A user's path entries are adjacent and context bases never decrease. ``CONTEXT_GUARD``
        gives the context base of the entry at ``SEQ_POSITION``, and a context write at or above
        it is refused.
-     - TEST_S1
+     - ``table_rule``
    * - S2
      - A strobe arrives after 300 of 400 symbol words. The halves swap, the window runs on stale
        words and the rest of the load lands in the half of the window after.
      - serious
      - A window with work waits for its complete symbol load, and the strobe is an overrun.
        ``sym_ready`` is low from the end of a load until the swap.
-     - TEST_S2
+     - ``overrun``
    * - S3
      - ``rst_n`` falls alone while an AXI read waits for the core. The core's handshake
        flip-flops change between clock edges, and the AXI slave waits for ever.
@@ -101,11 +101,11 @@ in :doc:`verification`.
      - Each domain forces its crossing signals idle one edge before its reset asserts, both on
        clock edges. The AXI slave answers an interrupted access with SLVERR and accepts none
        while the core is in reset.
-     - TEST_S3
+     - ``core_reset``, ``axi_reset``
    * - S4
      - Strobes at 0, 61,440 and 122,880 cycles with a drain stalled until 125,000. A single
        pending flag serves two late strobes with one swap, and every later window runs one
        window late.
      - serious
      - Strobes are counted in ``PENDING_STROBES`` and served one swap each, in order.
-     - TEST_S4
+     - ``overrun``

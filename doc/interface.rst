@@ -33,11 +33,11 @@ Clocks and resets
      - active low
      - AXI domain reset. Hold it low for at least 4 ``axi_clk`` cycles.
 
-Each reset pin is sampled by a synchronizer on its own clock. Its domain enters reset two
-edges after the pin falls and leaves it two edges after the pin rises, so assertion and release
-both happen on clock edges. The clocks must run while a reset is applied. Before a domain enters
-reset, every signal that it sends to the other domain is forced to its idle value on the
-previous edge, by flip-flops that the domain reset itself does not clear. A reset of one domain
+Each reset pin is sampled by a two-stage synchronizer on its own clock. On the third edge after
+the pin falls, every signal that the domain sends to the other domain is forced to its idle
+value by flip-flops that the domain reset does not clear, and the domain enters reset just after
+that edge. It leaves reset on the third edge after the pin rises. Assertion and release therefore
+both follow clock edges. The clocks must run while a reset is applied. A reset of one domain
 therefore never changes a crossing signal between clock edges, and the other domain sees only
 idle handshakes. While ``test_mode`` is high each domain reset follows its pin directly.
 

@@ -1,0 +1,166 @@
+Pieris-REGEN verification
+=========================
+
+The engine is checked at its top-level ports against a reference model that follows the
+formulas of *Pieris-REGEN interface* word for word. The model (``model/regen_model.py``) builds
+each user's chips from the context table and the symbol words, multiplies them by each path's
+tap, rounds and saturates the products, and adds them into the two antennas of the window. It
+returns the 4,096 canceller words of the window, what ``SATURATION`` must read, and, for chips
+whose saturated sum depends on the order of the updates, every value that some order can give.
+
+``model/make_cases.py`` writes the inputs and the expected results of every run into
+``tests/cases/`` as hex files that the testbench reads with ``$readmemh``. The files are
+committed, so you need Python only when a case changes:
+
+.. code-block:: sh
+
+   python3 model/regen_model.py       # self-test of the OVSF tree, scrambler and order sets
+   python3 model/make_cases.py        # rewrites tests/cases/*.hex
+
+Each run has six files, named after the run. The window file lists the windows in the order the
+run plays them (path count, table writes, symbol words, expected drain, saturation expectation).
+Its last line holds the length of every other file, and each file ends with a fixed pattern, so
+that a missing or cut file stops the run with ``BENCH FAIL`` instead of a warning.
+
+Testbench
+---------
+
+``tb/regen_tb.sv`` (top module ``regen_tb``) instantiates ``regen_top`` as ``dut`` and drives it
+only through its ports. One process generates both clocks, so every rising edge of ``axi_clk``
+falls on a rising edge of ``clk``. The ``clk`` period comes from ``+period_ns`` and ``axi_clk``
+runs at twice it. Inputs change on the falling edge of ``clk`` and outputs are sampled a quarter
+period later, so no input moves near an edge of either clock.
+
+These checks run in every run once the first reset has acted:
+
+- Every canceller word is compared with the model, in drain order, with ``cnc_last`` on word
+  4,095 only. A word that matches another possible order is accepted, and the window must then
+  have reported ``SATURATION``. A word with no drain expected fails.
+- Valid and data hold until the transfer on ``cnc_``, and ``BVALID``, ``BRESP``, ``RVALID``,
+  ``RRESP`` and ``RDATA`` hold until their ready. A response with no access outstanding fails.
+- While the core is in reset (from the third ``clk`` edge after ``rst_n`` falls to the third
+  after it rises) ``sym_ready`` and ``cnc_valid`` are low and no AXI address is accepted. While
+  the AXI domain is in reset every AXI ready and valid and ``irq`` are low.
+- ``sym_ready`` stays low from the end of a symbol load until the next swap.
+- ``CLEAR_DONE`` is not set earlier than 512 cycles after ``rst_n`` rises.
+- After every window ``WINDOW_DONE`` is set, ``SATURATION`` matches the model, and
+  ``BUSY_CYCLES`` lies between the peak-rate bound (256 cycles a stream) and the cycles since the
+  window's strobe.
+
+A watchdog ends every run with ``BENCH FAIL`` after 400,000 ``clk`` cycles (600,000 for
+``edges``). Build once and run each test from the repository root:
+
+.. code-block:: sh
+
+   verilator --binary --timing --top-module regen_tb tb/regen_tb.sv <RTL files> -o regen_tb
+   obj_dir/regen_tb +test=workload +period_ns=8.6805
+
+Runs
+----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 60 26
+
+   * - Run
+     - What it checks
+     - Covers
+   * - ``workload``
+     - One window of 60 streams: ten users with a control channel at SF 256 on Q and one to
+       three data channels at SF 2 to 64, two antennas, delays 0 to 255, even and odd. It
+       prints ``FIGURE workload_chip_updates`` and ``FIGURE workload_cycles``, the ``clk``
+       cycles from the edge that samples ``win_strobe`` to the edge after which ``irq`` is first
+       high, with only ``WINDOW_DONE`` enabled. It then drains and compares all 4,096 words.
+     - sustained rate, accumulation
+   * - ``forwarding``
+     - Four streams from pair 0 with lanes 0 and 2 on antenna 0 and lanes 1 and 3 on antenna 1,
+       four streams on the same pairs, then four streams on one antenna with delays spaced 1, 2,
+       4, 6, 8 and 10 chips apart, so that with lanes in step the same word returns to a
+       partition after 1 to 6 updates. A last window of twelve streams makes lanes change
+       streams mid-window. Every window is drained under random canceller ready.
+     - R1
+   * - ``drain``
+     - A 60-stream window, a one-stream window, an empty window, then two one-stream windows,
+       one in each half. Every drain is compared in full with bursts of canceller stalls. The
+       empty window must not be drained, and the later windows prove both halves were cleared.
+     - R2, drain rules
+   * - ``core_reset``
+     - ``rst_n`` alone in mid-window, mid-drain and mid-load, with a table write in flight and a
+       read presented during the reset. The write must be answered (OKAY with effect or SLVERR
+       without) and the read only after the reset. In the first cycle after the reset ends the
+       bench presents symbols, a strobe and a ``PATH_COUNT`` write. The strobe is held over the
+       clear (``OVERRUN``), and the window then runs from a cleared buffer on the tables written
+       before the reset.
+     - R3, reset rules
+   * - ``axi_reset``
+     - ``axi_rst_n`` alone in mid-window and mid-drain, with a write and a read in flight and a
+       strobe during the reset. Responses of the lost accesses must never appear, a read in the
+       first cycle after the reset must work, ``IRQ_ENABLE`` must survive, and both windows
+       and drains must be unchanged.
+     - reset rules
+   * - ``overrun``
+     - A strobe before window done, sixteen strobes during a 3,000-cycle canceller stall
+       (``PENDING_STROBES`` stops at 15, the last strobe is lost), every pending strobe served by
+       one swap, and a strobe during a slow symbol load, which swaps only once the load is
+       complete. ``OVERRUN``, ``irq``, ``STATUS`` and ``WINDOW_COUNT`` are checked at each step.
+     - R4, rules 1 to 4
+   * - ``table_rule``
+     - With the sequencer inside a user of twelve path entries, writes to that user's header and
+       last channel and to a path entry ahead are refused and counted, and the entries keep
+       their values. Writes behind the sequencer, with a staged low word, are accepted and used
+       by the next window, while the running window is unchanged. ``CONTEXT_GUARD`` follows the
+       path entry at ``SEQ_POSITION`` and reads 256 at window done.
+     - R5, table rule
+   * - ``saturation``
+     - Full-scale taps at shifts 0, 3, 5 and 9, four equal updates on each chip, two equal updates
+       and their negation (order-dependent chips), and a window near the limits that must not
+       set ``SATURATION``.
+     - R7, accumulation
+   * - ``edges``
+     - Every SF with its first and last code, gains 0, 1 and 255, one and eight channels, delays
+       0, 1, 127, 253, 254 and 255, shifts 0 to 15, extreme taps, the top entries of both tables,
+       and a window of 256 path entries on a full 512-word symbol load without ``sym_last``.
+     - chip synthesis, limits
+   * - ``registers``
+     - Reset values, reserved bits, SLVERR for byte strobes other than ``0xF``, unmapped,
+       unaligned and read-only addresses, the low-word staging register, handshake orders,
+       delayed ready, a read and a write together, every ``IRQ_STATUS`` event, W1C and ``irq``.
+     - register map
+   * - ``idle``
+     - Eight strobes 2,000 cycles apart with no work scheduled and no other traffic, between
+       ``FIGURE idle_start_ns`` and ``FIGURE idle_end_ns``. No word may appear on ``cnc_``.
+     - idle power
+
+The partition latency limit is asserted inside ``regen_part`` and is not checked here. The scan
+shift simulation covers R6.
+
+Results
+-------
+
+The runs below were made by the sign-off command's bench check (``signoff run
+signoff/regen_top.toml --only design,bench``), which builds the bench with Verilator 5.046 and
+runs it at ``+period_ns=8.6805`` with ``UPD_QUEUE_DEPTH`` at 4. All eleven runs passed, in 29 s
+including the build.
+
+The workload window takes 15,757 cycles from strobe to ``irq``, so the engine sustains 7.80 chip
+updates a cycle against the required 6.
+
+Readings of the specification
+-----------------------------
+
+Where the specification leaves room, the testbench takes these readings:
+
+- A window with a path count of zero is done at its swap, so it sets ``WINDOW_DONE``.
+- The rule that no AXI address is accepted while the core is in reset applies to handshakes
+  after the core enters reset, up to and including the first edge after ``rst_n`` rises.
+- An access that the AXI port accepted before the core reset may be answered OKAY (with its
+  effect) or SLVERR (without), because the specification does not say how late the answer
+  may be computed.
+- A byte address that is not a multiple of 4 is not listed, so it gives SLVERR.
+- A low-word table write with byte strobes other than ``0xF`` gives SLVERR and leaves the
+  staging register unchanged.
+- ``irq`` may follow a change of ``IRQ_STATUS`` or ``IRQ_ENABLE`` up to four ``axi_clk``
+  cycles later, since it crosses from the core domain.
+
+The testbench does not try to set and clear an ``IRQ_STATUS`` bit in the same cycle, nor does it
+drive ``REFUSED_COUNT`` to saturation.
