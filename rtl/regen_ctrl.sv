@@ -6,7 +6,6 @@ module regen_ctrl (
   input  logic        core_idle_n,
   input  logic        axi_reset_n,
   input  logic        axi_idle_n,
-  input  logic        test_mode,
 
   input  logic [15:0] s_axi_awaddr,
   input  logic        s_axi_awvalid,
@@ -93,10 +92,6 @@ module regen_ctrl (
   logic [63:0] table_write_data;
   logic [63:0] path_read_data;
   logic [63:0] context_read_data;
-
-  // Leave test_mode unused, because this unit has no clock gate of its own
-  logic        test_mode_unused;
-  assign test_mode_unused = test_mode;
 
   regen_ctrl_axi u_axi (
     .axi_clk(axi_clk),

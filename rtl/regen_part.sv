@@ -261,25 +261,22 @@ module regen_part
   assign write_tag[0] = {half_write_enable[0], half_write_address[0]};
   assign write_tag[1] = {half_write_enable[1], half_write_address[1]};
 
-  property write_within_limit;
-    @(posedge clk) disable iff (!rst_n)
-    $past(upd_valid, LOOKBACK) |->
-      (({1'b1, $past(pin_address, LOOKBACK)} == ($past(upd_half, LOOKBACK) ? write_tag[1] : write_tag[0]))
+  assert property (@(posedge clk) disable iff (!rst_n)
+    !$past(upd_valid, LOOKBACK)
+    || ({1'b1, $past(pin_address, LOOKBACK)} == ($past(upd_half, LOOKBACK) ? write_tag[1] : write_tag[0]))
     || ({1'b1, $past(pin_address, LOOKBACK)} == ($past(upd_half, LOOKBACK) ? $past(write_tag[1], 1) : $past(write_tag[0], 1)))
     || ({1'b1, $past(pin_address, LOOKBACK)} == ($past(upd_half, LOOKBACK) ? $past(write_tag[1], 2) : $past(write_tag[0], 2)))
     || ({1'b1, $past(pin_address, LOOKBACK)} == ($past(upd_half, LOOKBACK) ? $past(write_tag[1], 3) : $past(write_tag[0], 3)))
     || ({1'b1, $past(pin_address, LOOKBACK)} == ($past(upd_half, LOOKBACK) ? $past(write_tag[1], 4) : $past(write_tag[0], 4))));
-  endproperty
-  assert property (write_within_limit);
 
   // The top waits for the clear
-  assert property (@(posedge clk) disable iff (!rst_n) upd_valid |-> ctl_clear_done);
-  assert property (@(posedge clk) disable iff (!rst_n) ctl_drain_start |-> ctl_clear_done);
+  assert property (@(posedge clk) disable iff (!rst_n) !upd_valid || ctl_clear_done);
+  assert property (@(posedge clk) disable iff (!rst_n) !ctl_drain_start || ctl_clear_done);
 
   // One drain at a time, never on the half that accumulates
   assert property (@(posedge clk) disable iff (!rst_n)
-    ctl_drain_start |-> !(port_drain_start || drain_running || ctl_drain_done));
+    !ctl_drain_start || !(port_drain_start || drain_running || ctl_drain_done));
   assert property (@(posedge clk) disable iff (!rst_n)
-    (upd_valid && drain_running) |-> (upd_half != drain_half));
+    !(upd_valid && drain_running) || (upd_half != drain_half));
 
 endmodule

@@ -72,15 +72,15 @@ module regen_part_multiply
   assign round_bias = FULL_WIDTH'(shift_unit >> 1);
 
   // Booth rows of one product, with the negative digits' ones placed in the next row
-  function automatic void booth_rows(
+  function automatic logic [DIGITS:0][FULL_WIDTH-1:0] booth_rows(
     input  logic signed [CHIP_WIDTH-1:0] chip,
     input  logic [DIGITS-1:0]            one,
     input  logic [DIGITS-1:0]            two,
     input  logic [DIGITS-1:0]            negative,
-    input  logic                         subtract,
-    output logic [FULL_WIDTH-1:0]        row [DIGITS],
-    output logic [FULL_WIDTH-1:0]        last_one
+    input  logic                         subtract
   );
+    logic [DIGITS:0][FULL_WIDTH-1:0] packed_rows;
+    logic [FULL_WIDTH-1:0] row [DIGITS];
     logic [ROW_WIDTH-1:0] picked;
     logic [ROW_WIDTH-1:0] signed_row;
     logic [DIGITS-1:0]    invert;
@@ -99,7 +99,11 @@ module regen_part_multiply
         row[k][2*k-2] = invert[k-1];
       end
     end
-    last_one = FULL_WIDTH'(invert[DIGITS-1]) << (2 * DIGITS - 2);
+    for (int k = 0; k < DIGITS; k++) begin
+      packed_rows[k] = row[k];
+    end
+    packed_rows[DIGITS] = FULL_WIDTH'(invert[DIGITS-1]) << (2 * DIGITS - 2);
+    return packed_rows;
   endfunction
 
   // Rows of the four parts I0, Q0, I1, Q1
@@ -108,18 +112,26 @@ module regen_part_multiply
     logic [FULL_WIDTH-1:0] second [DIGITS];
     logic [FULL_WIDTH-1:0] first_last;
     logic [FULL_WIDTH-1:0] second_last;
+    logic [DIGITS:0][FULL_WIDTH-1:0] first_packed;
+    logic [DIGITS:0][FULL_WIDTH-1:0] second_packed;
     for (int p = 0; p < PARTS; p++) begin
       logic signed [CHIP_WIDTH-1:0] chip_i;
       logic signed [CHIP_WIDTH-1:0] chip_q;
       chip_i = (p < 2) ? chip0_i : chip1_i;
       chip_q = (p < 2) ? chip0_q : chip1_q;
       if (p % 2 == 0) begin
-        booth_rows(chip_i, one_i, two_i, negative_i, 1'b0, first, first_last);
-        booth_rows(chip_q, one_q, two_q, negative_q, 1'b1, second, second_last);
+        first_packed = booth_rows(chip_i, one_i, two_i, negative_i, 1'b0);
+        second_packed = booth_rows(chip_q, one_q, two_q, negative_q, 1'b1);
       end else begin
-        booth_rows(chip_i, one_q, two_q, negative_q, 1'b0, first, first_last);
-        booth_rows(chip_q, one_i, two_i, negative_i, 1'b0, second, second_last);
+        first_packed = booth_rows(chip_i, one_q, two_q, negative_q, 1'b0);
+        second_packed = booth_rows(chip_q, one_i, two_i, negative_i, 1'b0);
       end
+      for (int k = 0; k < DIGITS; k++) begin
+        first[k] = first_packed[k];
+        second[k] = second_packed[k];
+      end
+      first_last = first_packed[DIGITS];
+      second_last = second_packed[DIGITS];
       for (int k = 0; k < DIGITS; k++) begin
         rows[p][k] = first[k];
         rows[p][DIGITS+k] = second[k];

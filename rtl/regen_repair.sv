@@ -119,6 +119,6 @@ module regen_repair (
 
   // Check that a stream ends on destination pair 1023
   last_pair_count : assert property (@(posedge clk)
-    accept && in_last |-> (produce_pair == 10'd1023));
+    !(accept && in_last) || (produce_pair == 10'd1023));
 
 endmodule

@@ -91,7 +91,6 @@ module regen_top (
     .core_idle_n    (core_idle_n),
     .axi_reset_n    (axi_reset_n),
     .axi_idle_n     (axi_idle_n),
-    .test_mode      (test_mode),
     .s_axi_awaddr   (s_axi_awaddr),
     .s_axi_awvalid  (s_axi_awvalid),
     .s_axi_awready  (s_axi_awready),
