@@ -62,13 +62,16 @@
       "+test=saturation",
       "+test=edges",
       "+test=registers",
-      "+test=idle"
+      "+test=idle",
+      "+test=stream_change"
     ]
   },
   "spec": "doc/interface.rst",
   "model": "model/regen_model.py",
   "macros": [
-    "RM_IHPSG13_2P_512x32_c2_bm_bist"
+    "RM_IHPSG13_2P_512x32_c2_bm_bist",
+    "RM_IHPSG13_1P_256x64_c2_bm_bist",
+    "RM_IHPSG13_1P_512x64_c2_bm_bist"
   ],
   "platform": "ihp-sg13g2",
   "flow": {

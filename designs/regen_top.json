@@ -73,7 +73,8 @@
       "+test=saturation",
       "+test=edges",
       "+test=registers",
-      "+test=idle"
+      "+test=idle",
+      "+test=stream_change"
     ]
   },
   "spec": "doc/interface.rst",

@@ -75,9 +75,13 @@ Runs
    * - ``forwarding``
      - Four streams from pair 0 with lanes 0 and 2 on antenna 0 and lanes 1 and 3 on antenna 1,
        four streams on the same pairs, then four streams on one antenna with delays spaced 1, 2,
-       4, 6, 8 and 10 chips apart, so that with lanes in step the same word returns to a
-       partition after 1 to 6 updates. A last window of twelve streams makes lanes change
-       streams mid-window. Every window is drained under random canceller ready.
+       4, 6, 8 and 10 chips apart, and a window of twelve streams that makes lanes change
+       streams mid-window. Because the sequencer starts the lanes 16 to 20 cycles apart, none
+       of these windows brings a word back to its partition within three updates. Six
+       two-stream windows follow whose delays start the second lane 1, 2 or 3 cycles after the
+       first, so that nearly every word is updated again at that distance, for each distance
+       in both chip buffer halves and with sums above 4,096. Every window is drained under
+       random canceller ready.
      - R1
    * - ``drain``
      - A 60-stream window, a one-stream window, an empty window, then two one-stream windows,
@@ -130,6 +134,15 @@ Runs
      - Eight strobes 2,000 cycles apart with no work scheduled and no other traffic, between
        ``FIGURE idle_start_ns`` and ``FIGURE idle_end_ns``. No word may appear on ``cnc_``.
      - idle power
+   * - ``stream_change``
+     - Eight windows of twelve streams, each stream of a user with eight channels at SF 2, so
+       that the four lanes keep the symbol buffer's read port at full load and a lane can wait
+       for a half-word at a boundary. Every stream ends on the first pair of a half-word, and
+       the next stream of the same lane has a delay of the other parity, so a lane that took
+       its next stream before its last pair had left would pair that chip wrongly. While each
+       window runs, the bench reads back every path and context entry that it uses, racing the
+       sequencer's reads, and compares them with the values written.
+     - lane stream changes, table access
 
 The partition latency limit is asserted inside ``regen_part`` and is not checked here. The scan
 shift simulation covers R6.
@@ -139,11 +152,54 @@ Results
 
 The runs below were made by the sign-off command's bench check (``signoff run
 signoff/regen_top.toml --only design,bench``), which builds the bench with Verilator 5.046 and
-runs it at ``+period_ns=8.6805`` with ``UPD_QUEUE_DEPTH`` at 4. All eleven runs passed, in 29 s
-including the build.
+runs it at ``+period_ns=8.6805`` with ``UPD_QUEUE_DEPTH`` at 4. All twelve runs passed, in 38 s
+including the build. The simulations themselves take under 5 s together.
 
 The workload window takes 15,757 cycles from strobe to ``irq``, so the engine sustains 7.80 chip
 updates a cycle against the required 6.
+
+Mutation check
+~~~~~~~~~~~~~~
+
+The sign-off command's mutation check (``signoff run signoff/regen_top.toml --only mutants``,
+default draw) catches 29 of 30 mutants in the general draw and 18 of 20 in the control logic,
+against bars of 85 % and 70 %. Five mutants had survived the first eleven runs. Two are now
+caught, and the other three cannot change any output, as the table explains.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 14 56
+
+   * - Mutant
+     - Result
+     - Reason
+   * - ``u_part1.u_half1.second_sum`` bit 44 inverted (odd chip I, bit 12, forwarded at
+       distance 3)
+     - caught by ``forwarding``
+     - No earlier run forwarded a word at all. The two-stream windows added to ``forwarding``
+       forward at distances 1, 2 and 3 in both halves.
+   * - ``pipeline_empty`` of lane 1 ignores ``s3_valid``
+     - caught by ``stream_change``
+     - The lane then takes its next stream while its last pair is in stage 3 behind a bubble,
+       and that pair is re-paired with the next stream's delay parity.
+   * - ``table_wait`` clears outside ``ACCESS_EXECUTE`` instead of in it
+     - survives, no output can change
+     - The counter is used only in ``ACCESS_TABLE_WAIT``, which is entered only from
+       ``ACCESS_EXECUTE``, and every access passes through ``ACCESS_IDLE`` first. The design
+       clears the counter in ``ACCESS_EXECUTE`` and the mutant clears it in ``ACCESS_IDLE``,
+       so both enter the wait state with a count of zero. ``stream_change`` makes table reads
+       wait for the sequencer, and it passes with this mutant too.
+   * - ``ctl_drain_done`` left out of the root gate enable of partition 1
+     - survives, clock gate power only
+     - The enable is registered, so the gate stays open for the edge that ends the one-cycle
+       ``ctl_drain_done`` pulse in either version. The mutant only removes the edge after it,
+       when every valid flag in the partition is clear. That edge would load only pipeline
+       data registers that are written again before any valid flag uses them.
+   * - ``reads_done`` of the drain in partition 2 has no reset
+     - survives, no output can change
+     - The flag is read only while ``running`` is set, and the drain start that sets
+       ``running`` also clears the flag. A core reset clears ``running``, so the flag's value
+       across a reset is never used.
 
 Readings of the specification
 -----------------------------

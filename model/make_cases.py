@@ -203,6 +203,20 @@ def case_forwarding():
         run.path[k] = model.path_entry(base, 0, run.rng.randint(0, 15), run.tap(100, 900),
                                        run.tap(100, 900), 11)
     assert run.window(12)["saturation"] == model.SAT_CLEAR
+
+    # Two lanes that start one to three cycles apart, so that nearly every word returns to its
+    # partition 1, 2 or 3 updates later, in each chip buffer half. A lane starts earlier by one
+    # cycle for every two chips of delay, and these delay pairs were measured to give those
+    # distances. Large taps at shift 8 make the forwarded sums exceed 4,096.
+    meetings = [(0, 1, 27), (1, 0, 31), (1, 1, 29), (0, 1, 31), (1, 0, 32), (0, 1, 29)]
+    for antenna, first, second in meetings:
+        run.next_context = 0
+        run.symbol_words = 0
+        base = run.user(uplink_user(run, "multicode"))
+        for k, delay in enumerate((first, second)):
+            run.path[k] = model.path_entry(base, antenna, delay, run.tap(1500, 2047),
+                                           run.tap(1500, 2047), 8)
+        assert run.window(2)["saturation"] == model.SAT_CLEAR
     run.window(0)
     return run
 
@@ -383,8 +397,31 @@ def case_idle():
     return run
 
 
+def case_stream_change():
+    run = Run("stream_change", 1012)
+
+    # Eight channels at SF 2 in every lane keep the symbol reads at full load, so that the
+    # read of a channel's next half-word can come late at a half-word boundary
+    wide = [(200, k % 2, 2, k // 4 % 2) for k in range(8)]
+    first = run.user(wide)
+    second = run.user(wide)
+
+    # Every stream ends on the first pair of a half-word, and streams k and k + 4, which follow
+    # each other in one lane, have delays of opposite parity. A lane that took its next stream
+    # before the last pair had left would pair that chip with the wrong neighbour.
+    ends = [(62, 126, 190, 254), (63, 127, 191, 255)]
+    for w in range(8):
+        for k in range(12):
+            delay = run.rng.choice(ends[(k // 4 + w) % 2])
+            run.path[k] = model.path_entry(first if k < 6 else second, run.rng.randint(0, 1), delay,
+                                           run.tap(100, 900), run.tap(100, 900), 12)
+        assert run.window(12)["saturation"] == model.SAT_CLEAR
+    run.window(0)
+    return run
+
+
 CASES = [case_workload, case_forwarding, case_drain, case_core_reset, case_axi_reset, case_overrun,
-         case_table_rule, case_saturation, case_edges, case_registers, case_idle]
+         case_table_rule, case_saturation, case_edges, case_registers, case_idle, case_stream_change]
 
 
 if __name__ == "__main__":

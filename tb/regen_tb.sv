@@ -129,7 +129,7 @@ module regen_tb;
   logic [127:0] window_memory [0:63];
   logic [79:0] table_memory [0:1023];
   logic [63:0] symbol_memory [0:4095];
-  logic [31:0] expected_memory [0:16 * WINDOW_WORDS - 1];
+  logic [31:0] expected_memory [0:16 * WINDOW_WORDS];
   logic [63:0] alternative_memory [0:2047];
   logic [31:0] parameter_memory [0:15];
 
@@ -1447,6 +1447,63 @@ module regen_tb;
     finish_test();
   endtask
 
+  // Read back every entry that window w uses while the sequencer reads them
+  task automatic read_back_entries(input int w, output int reads);
+    logic [63:0] entry;
+    logic [63:0] path;
+    logic [63:0] header;
+    int last_context;
+    reads = 0;
+    last_context = -1;
+    for (int k = 0; k < window_count(w); k++) begin
+      path = case_entry(2, k, w);
+      read_entry(2, k, entry);
+      if (entry != path)
+        fail($sformatf("window %0d: path entry %0d reads 0x%016h, expected 0x%016h", w, k, entry, path));
+      reads++;
+      if (int'(path[7:0]) != last_context) begin
+        last_context = int'(path[7:0]);
+        header = case_entry(CONTEXT_TABLE, last_context, w);
+        for (int c = last_context; c <= last_context + 1 + int'(header[52:50]); c++) begin
+          read_entry(CONTEXT_TABLE, c, entry);
+          if (entry != case_entry(CONTEXT_TABLE, c, w))
+            fail($sformatf("window %0d: context entry %0d reads 0x%016h, expected 0x%016h", w, c, entry,
+                           case_entry(CONTEXT_TABLE, c, w)));
+          reads++;
+        end
+      end
+    end
+  endtask
+
+  // Stream changes at half-word boundaries under full symbol read load, table reads racing the sequencer
+  task automatic run_stream_change();
+    logic [31:0] status;
+    int reads;
+    int passes;
+    start_engine();
+    ready_mode = READY_RANDOM;
+    for (int w = 0; !window_end(w); w++) begin
+      note($sformatf("window %0d, %0d streams", w, window_count(w)));
+      if (window_count(w) == 0) begin
+        play_window(w);
+        continue;
+      end
+      load_window(w);
+      send_symbols(w, 0);
+      start_window(w);
+      wait_swap(windows_swapped + 1);
+      passes = 0;
+      do begin
+        read_back_entries(w, reads);
+        passes++;
+        expect_read(STATUS_ADDRESS, status);
+      end while (status[WINDOW_ACTIVE] && cycle - strobe_cycle < 100000);
+      note($sformatf("window %0d: %0d passes of %0d table entries read during the window", w, passes, reads));
+      finish_window(w);
+    end
+    finish_test();
+  endtask
+
   //------------------------------------------------------------------
   // Main
   //------------------------------------------------------------------
@@ -1499,6 +1556,7 @@ module regen_tb;
       "edges": run_edges();
       "registers": run_registers();
       "idle": run_idle();
+      "stream_change": run_stream_change();
       default: begin
         $display("unknown test %s", test_name);
         $display("BENCH FAIL");
