@@ -1,0 +1,141 @@
+# Pieris-REGEN implementation flow
+
+THREADS ?= 8
+BUILD ?= build
+
+PART_RTL ?= rtl/regen_pkg.sv $(wildcard rtl/lib/*.sv) $(wildcard rtl/regen_part*.sv)
+TOP_RTL ?= rtl/regen_pkg.sv $(wildcard rtl/lib/*.sv) $(filter-out rtl/regen_part%,$(wildcard rtl/regen_*.sv))
+PART_SDC ?= constraints/regen_part/func.sdc
+TOP_SDC ?= constraints/regen_top/func.sdc
+
+SHELL := /bin/bash
+.SHELLFLAGS := -o pipefail -ec
+.NOTPARALLEL:
+.DELETE_ON_ERROR:
+.PHONY: all part top ci-part-gpl kit clean-part clean-top FORCE \
+  part-synth part-floorplan part-scan part-pdn part-gpl part-place part-abstract \
+  top-synth top-floorplan top-scan top-pdn top-gpl top-place
+
+KIT := $(addprefix flow/kit/,cells.tcl clock_cells.tcl rc.tcl tracks.tcl)
+LIBRARY := flow/lib/flow.tcl flow/lib/kit.tcl flow/lib/place.tcl
+PART := $(BUILD)/regen_part
+TOP := $(BUILD)/regen_top
+PART_VIEWS := $(PART)/regen_part.lef $(PART)/regen_part_slow.lib $(PART)/regen_part_fast.lib
+
+all: part top
+
+# Content stamps
+# A stage depends on the stamp of its inputs, which is rewritten only when
+# their content changes, so touching a file redoes nothing.
+define stamp
+	@mkdir -p $(@D)
+	@md5sum $(filter-out FORCE,$^) $(1) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+# Tool runs
+# $(1) level, $(2) stage script, $(3) constraints, $(4) corner of a timing view
+define openroad
+	@echo "flow: $(1) $(2)$(4) started"
+	@FLOW_LEVEL=$(1) FLOW_BUILD=$(BUILD)/$(1) FLOW_BLOCKS=$(BUILD) FLOW_THREADS=$(THREADS) FLOW_SDC=$(3) FLOW_CORNER=$(4) \
+	  /usr/bin/time -f "$(2)$(4) %e s %M kB" -o $(BUILD)/$(1)/$(2)$(4).time \
+	  openroad -no_init -exit flow/stages/$(2).tcl 2>&1 | tee $(BUILD)/$(1)/$(2)$(4).log
+	@cat $(BUILD)/$(1)/$(2)$(4).time
+endef
+
+define yosys
+	@echo "flow: $(1) synth started"
+	@rm -f $(BUILD)/$(1)/synth.v
+	@FLOW_LEVEL=$(1) FLOW_BUILD=$(BUILD)/$(1) FLOW_BLOCKS=$(BUILD) FLOW_RTL="$(2)" \
+	  /usr/bin/time -f "synth %e s %M kB" -o $(BUILD)/$(1)/synth.time \
+	  yosys -c flow/stages/synth.tcl 2>&1 | tee $(BUILD)/$(1)/synth.log | { grep -E "^(ERROR|Chip area)" || true; }
+	@test -s $(BUILD)/$(1)/synth.v
+	@cat $(BUILD)/$(1)/synth.time
+endef
+
+# Rules of one level
+# $(1) level, $(2) RTL, $(3) constraints, $(4) views of blocks
+define level
+$(BUILD)/$(1)/synth.stamp: $(2) flow/stages/synth.tcl flow/stages/abc.script flow/lib/kit.tcl flow/kit/cells.tcl flow/$(1)/setup.tcl $(4) FORCE
+	$$(call stamp)
+$(BUILD)/$(1)/synth.v: $(BUILD)/$(1)/synth.stamp
+	$$(call yosys,$(1),$(2))
+
+$(BUILD)/$(1)/floorplan.stamp: $(BUILD)/$(1)/synth.v flow/stages/floorplan.tcl flow/$(1)/floorplan.tcl flow/$(1)/setup.tcl $(LIBRARY) $(KIT) $(4) FORCE
+	$$(call stamp,$(dir $(3))*.sdc)
+$(BUILD)/$(1)/floorplan.odb: $(BUILD)/$(1)/floorplan.stamp
+	$$(call openroad,$(1),floorplan,$(3))
+
+$(BUILD)/$(1)/scan.stamp: $(BUILD)/$(1)/floorplan.odb flow/stages/scan.tcl flow/$(1)/setup.tcl $(LIBRARY) $(KIT) FORCE
+	$$(call stamp,$(dir $(3))*.sdc)
+$(BUILD)/$(1)/scan.odb: $(BUILD)/$(1)/scan.stamp
+	$$(call openroad,$(1),scan,$(3))
+
+$(BUILD)/$(1)/pdn.stamp: $(BUILD)/$(1)/scan.odb flow/stages/pdn.tcl flow/$(1)/grid.tcl flow/$(1)/setup.tcl $(LIBRARY) $(KIT) FORCE
+	$$(call stamp,$(dir $(3))*.sdc)
+$(BUILD)/$(1)/pdn.odb: $(BUILD)/$(1)/pdn.stamp
+	$$(call openroad,$(1),pdn,$(3))
+
+$(BUILD)/$(1)/global_place.stamp: $(BUILD)/$(1)/pdn.odb flow/stages/global_place.tcl flow/$(1)/setup.tcl $(LIBRARY) $(KIT) FORCE
+	$$(call stamp,$(dir $(3))*.sdc)
+$(BUILD)/$(1)/global_place.odb: $(BUILD)/$(1)/global_place.stamp
+	$$(call openroad,$(1),global_place,$(3))
+
+$(BUILD)/$(1)/placed.stamp: $(BUILD)/$(1)/global_place.odb flow/stages/detail_place.tcl flow/$(1)/setup.tcl $(LIBRARY) $(KIT) FORCE
+	$$(call stamp,$(dir $(3))*.sdc)
+$(BUILD)/$(1)/placed.odb: $(BUILD)/$(1)/placed.stamp
+	$$(call openroad,$(1),detail_place,$(3))
+
+$(BUILD)/$(1)/report.stamp: $(BUILD)/$(1)/placed.odb flow/stages/report.tcl flow/stages/picture.py flow/$(1)/setup.tcl $(LIBRARY) $(KIT) FORCE
+	$$(call stamp,$(dir $(3))*.sdc)
+$(BUILD)/$(1)/placed_timing.rpt: $(BUILD)/$(1)/report.stamp
+	$$(call openroad,$(1),report,$(3))
+endef
+
+$(eval $(call level,regen_part,$(PART_RTL),$(PART_SDC),))
+$(eval $(call level,regen_top,$(TOP_RTL),$(TOP_SDC),$(PART_VIEWS)))
+
+# Partition views for the top
+# Each Liberty view is written in a session of its own, because with several
+# corners loaded every view gets the slow corner's clock-to-output.
+$(PART)/abstract.stamp: $(PART)/placed.odb flow/stages/abstract.tcl flow/regen_part/setup.tcl $(LIBRARY) $(KIT) FORCE
+	$(call stamp,$(dir $(PART_SDC))*.sdc)
+$(PART)/regen_part.lef: $(PART)/abstract.stamp
+	$(call openroad,regen_part,abstract,$(PART_SDC))
+$(PART)/regen_part_%.lib: $(PART)/abstract.stamp
+	$(call openroad,regen_part,abstract,$(PART_SDC),_$*)
+
+# Level and stage targets
+part-synth: $(PART)/synth.v
+part-floorplan: $(PART)/floorplan.odb
+part-scan: $(PART)/scan.odb
+part-pdn: $(PART)/pdn.odb
+part-gpl: $(PART)/global_place.odb
+part-place: $(PART)/placed_timing.rpt
+part-abstract: $(PART_VIEWS)
+part: part-place part-abstract
+
+top-synth: $(TOP)/synth.v
+top-floorplan: $(TOP)/floorplan.odb
+top-scan: $(TOP)/scan.odb
+top-pdn: $(TOP)/pdn.odb
+top-gpl: $(TOP)/global_place.odb
+top-place: $(TOP)/placed_timing.rpt
+top: top-place
+
+# Continuous integration
+# The stages stop on a constraint that matches nothing, an unconstrained
+# endpoint, an illegal macro or an unconnected supply.
+ci-part-gpl: part-gpl
+
+# Kit set-up
+# The generated files are committed, so this runs only when the kit changes.
+kit:
+	openroad -no_init -exit flow/kit/generate.tcl
+
+clean-part:
+	rm -rf $(PART)
+clean-top:
+	rm -rf $(TOP)
+
+FORCE:

@@ -1,0 +1,21 @@
+# Partition settings
+
+set design regen_part
+set macros {RM_IHPSG13_2P_512x32_c2_bm_bist}
+set blocks {}
+set keep_instances {u_half0 u_half1}
+set clock_period 8.6805
+
+# Constraints
+set excused_endpoints {}
+
+# Floorplan
+set utilization 0.52
+set aspect_ratio 1.4
+set channel_height 100.0
+set signal_layers {Metal2 Metal5}
+set pin_layers {Metal4 Metal3}
+
+# Placement
+set place_density 0.75
+set setup_margin 0.10

@@ -1,0 +1,1 @@
+# Top engineering changes

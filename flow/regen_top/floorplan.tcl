@@ -1,0 +1,101 @@
+# Top floorplan
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set site_width 0.48
+set row_height 3.78
+
+proc microns {value} {
+  return [expr {$value / double($::dbu)}]
+}
+proc rows_up {value} {
+  return [expr {$::row_height * ceil($value / $::row_height - 1e-9)}]
+}
+proc sites_up {value} {
+  return [expr {$::site_width * ceil($value / $::site_width - 1e-9)}]
+}
+
+# Measure the partitions, the spine macros and the top's own cells
+set cell_area 0.0
+set sram_area 0.0
+set srams {}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set area [expr {[microns [$master getWidth]] * [microns [$master getHeight]]}]
+  if {[$master getName] in $blocks} {
+    set part_width [microns [$master getWidth]]
+    set part_height [microns [$master getHeight]]
+  } elseif {[$master isBlock]} {
+    set sram_area [expr {$sram_area + $area}]
+    dict lappend srams [$master getName] $inst
+  } else {
+    set cell_area [expr {$cell_area + $area}]
+  }
+}
+
+# Size the spine for the top's own cells and macros
+# The spine spans the die, and its height grows from the planned 560 um when
+# the synthesized logic needs more room at the spine's utilization.
+set core_width [expr {2 * $part_width + [sites_up $partition_gap]}]
+set spine_height [rows_up [expr {max($spine_height, ($cell_area + $sram_area) / $spine_utilization / $core_width)}]]
+set core_height [expr {2 * $part_height + $spine_height}]
+log_step [format "cells %.0f um2, spine macros %.0f um2, spine %.2f um, core %.2f x %.2f um" \
+  $cell_area $sram_area $spine_height $core_width $core_height]
+
+# Leave a margin for the supply ring and the pins
+# The margins are whole tracks and whole rows.
+set margin_x 20.16
+set margin_y 22.68
+initialize_floorplan -site CoreSite \
+  -die_area [list 0 0 [expr {$core_width + 2 * $margin_x}] [expr {$core_height + 2 * $margin_y}]] \
+  -core_area [list $margin_x $margin_y [expr {$margin_x + $core_width}] [expr {$margin_y + $core_height}]]
+source flow/kit/tracks.tcl
+set core [$block getCoreArea]
+set core_left [microns [$core xMin]]
+set core_bottom [microns [$core yMin]]
+set core_right [microns [$core xMax]]
+set core_top [microns [$core yMax]]
+set spine_bottom [expr {$core_bottom + $part_height}]
+set spine_top [expr {$spine_bottom + $spine_height}]
+
+# Place the partitions with their port corners at the centre
+# u_part0 keeps its own orientation at the top left. The others are its
+# mirror images, so that every port corner faces the spine and the centre.
+set right_column [expr {$core_left + $part_width + [sites_up $partition_gap]}]
+foreach {name x y orientation} [list \
+    u_part0 $core_left $spine_top R0 \
+    u_part1 $right_column $spine_top MY \
+    u_part2 $core_left $core_bottom MX \
+    u_part3 $right_column $core_bottom R180] {
+  place_macro -macro_name $name -location [list $x $y] -orientation $orientation -exact
+}
+
+# Set a facing pair of macros at each end of the spine
+# The symbol buffers sit at the west end beside the control logic, and the
+# context and path tables at the east end. In each pair the lower macro is
+# mirrored so that both pin rows face the channel between them.
+proc place_pair {names x} {
+  global spine_bottom spine_height channel_height
+  set height [microns [[[[ord::get_db_block] findInst [lindex $names 0]] getMaster] getHeight]]
+  set pair_height [expr {2 * [rows_up $height] + $channel_height}]
+  set lower [expr {$spine_bottom + [rows_up [expr {($spine_height - $pair_height) / 2}]]}]
+  place_macro -macro_name [lindex $names 0] -location [list $x $lower] -orientation MX -exact
+  place_macro -macro_name [lindex $names 1] \
+    -location [list $x [expr {$lower + [rows_up $height] + $channel_height}]] -orientation R0 -exact
+}
+set symbol_buffers [lsort [lmap inst [dict get $srams RM_IHPSG13_1P_512x64_c2_bm_bist] { $inst getName }]]
+set tables [lsort [lmap inst [dict get $srams RM_IHPSG13_1P_256x64_c2_bm_bist] { $inst getName }]]
+set table_width [microns [[[$block findInst [lindex $tables 0]] getMaster] getWidth]]
+place_pair $symbol_buffers $core_left
+place_pair $tables [expr {$site_width * floor(($core_right - $table_width) / $site_width)}]
+
+# Remove rows under the partitions and macros
+# The halo clears the channels between partitions, which carry wires only.
+cut_rows -halo_width_x [expr {[sites_up $partition_gap] / 2}] -halo_width_y 1.0
+
+# Put control, symbols, strobe, clocks, resets and test pins on the west edge and the canceller on the east
+set east [lmap term [$block getBTerms] { expr {[string match cnc_* [$term getName]] ? [$term getName] : [continue]} }]
+set west [lmap term [$block getBTerms] { expr {[string match cnc_* [$term getName]] ? [continue] : [$term getName]} }]
+set_io_pin_constraint -pin_names $west -region left:[expr {$spine_bottom + 20}]-[expr {$spine_top - 20}]
+set_io_pin_constraint -pin_names $east -region right:[expr {$spine_bottom + 20}]-[expr {$spine_top - 20}]
+place_pins -hor_layers [lindex $pin_layers 1] -ver_layers [lindex $pin_layers 0] -min_distance 2 -min_distance_in_tracks

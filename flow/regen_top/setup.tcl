@@ -1,0 +1,25 @@
+# Top settings
+
+set design regen_top
+set macros {RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_256x64_c2_bm_bist}
+set blocks {regen_part}
+set keep_instances {u_ctrl u_chipsynth u_issuer}
+set clock_period 8.6805
+
+# Constraints
+# Until the partitions' chains are stitched, their scan inputs drive nothing
+# and their scan outputs are tied low, so their timing views have no arcs on
+# these pins and the top's scan outputs have no path.
+set excused_endpoints {scan_out* u_part*/scan_in*}
+
+# Floorplan
+set spine_height 560.0
+set spine_utilization 0.55
+set partition_gap 20.16
+set channel_height 60.0
+set signal_layers {Metal2 TopMetal1}
+set pin_layers {Metal4 Metal3}
+
+# Placement
+set place_density 0.60
+set setup_margin 0.10

@@ -1,0 +1,53 @@
+# Synthesis
+yosys -import
+
+set root [pwd]
+set build $::env(FLOW_BUILD)
+source $root/flow/lib/kit.tcl
+source $root/flow/kit/cells.tcl
+source $root/flow/$::env(FLOW_LEVEL)/setup.tcl
+
+# Read the cell and macro views
+read_liberty -lib [kit_liberty slow]
+foreach macro $macros { read_liberty -lib [macro_liberty $macro slow] }
+foreach block $blocks { read_liberty -lib [block_liberty $block slow] }
+
+# Elaborate the RTL
+read_slang -D SYNTHESIS --ignore-assertions --keep-hierarchy --top $design {*}$::env(FLOW_RTL)
+hierarchy -check -top $design
+
+# Keep the units that the floorplan places apart
+# Flat synthesis would merge equal registers of units that sit far apart.
+foreach instance $keep_instances {
+  setattr -mod -set keep_hierarchy 1 $design/$instance %M
+}
+foreach block $blocks {
+  setattr -mod -set keep_hierarchy 1 $block
+}
+
+# Synthesize and flatten the rest
+synth -top $design -flatten -booth -run :fine
+synth -top $design -flatten -booth -run fine:check
+opt -purge
+
+# Name registers after the signals they drive
+# Tcl's own rename shadows the Yosys command of that name.
+yosys rename -wire
+
+# Map flip-flops and logic to the production cells
+set dont_use {}
+foreach cell $dont_use_cells { lappend dont_use -dont_use $cell }
+dfflibmap -liberty [kit_liberty slow] {*}$dont_use
+opt
+setundef -zero
+abc -script $root/flow/stages/abc.script -liberty [kit_liberty slow] {*}$dont_use \
+  -D [expr {round($clock_period * 1000)}]
+splitnets
+opt_clean -purge
+hilomap -singleton -hicell {*}$tie_high -locell {*}$tie_low
+insbuf -buf sg13g2_buf_1 A X
+
+# Check and write the netlist
+tee -o $build/synth_check.rpt check -assert -mapped
+tee -o $build/synth_stat.rpt stat -liberty [kit_liberty slow]
+write_verilog -noattr -noexpr -nohex -nodec $build/synth.v
