@@ -80,8 +80,10 @@ Runs
        of these windows brings a word back to its partition within three updates. Six
        two-stream windows follow whose delays start the second lane 1, 2 or 3 cycles after the
        first, so that nearly every word is updated again at that distance, for each distance
-       in both chip buffer halves and with sums above 4,096. Every window is drained under
-       random canceller ready.
+       in both chip buffer halves and with sums above 4,096. Four four-stream windows follow, two
+       delay spacings in each half, in which a word is updated three and two updates before
+       its newest update with an update of another word in between, so that the newer of two
+       forwarded sums must be used. Every window is drained under random canceller ready.
      - R1
    * - ``drain``
      - A 60-stream window, a one-stream window, an empty window, then two one-stream windows,
@@ -94,7 +96,11 @@ Runs
        without) and the read only after the reset. In the first cycle after the reset ends the
        bench presents symbols, a strobe and a ``PATH_COUNT`` write. The strobe is held over the
        clear (``OVERRUN``), and the window then runs from a cleared buffer on the tables written
-       before the reset.
+       before the reset. A second reset comes 640 cycles after a strobe that is served at once,
+       while updates stream into chip buffer half 0, and the next window in that half is
+       drained and compared. Three more resets follow a strobe that starts a drain, with
+       ``rst_n`` falling 0, 1 and 2 cycles after ``win_strobe`` rises, and after each of them
+       two windows run and the first is drained and compared.
      - R3, reset rules
    * - ``axi_reset``
      - ``axi_rst_n`` alone in mid-window and mid-drain, with a write and a read in flight and a
@@ -152,8 +158,9 @@ Results
 
 The runs below were made by the sign-off command's bench check (``signoff run
 signoff/regen_top.toml --only design,bench``), which builds the bench with Verilator 5.046 and
-runs it at ``+period_ns=8.6805`` with ``UPD_QUEUE_DEPTH`` at 4. All twelve runs passed, in 38 s
-including the build. The simulations themselves take under 5 s together.
+runs it at ``+period_ns=8.6805`` with ``UPD_QUEUE_DEPTH`` at 4. All twelve runs passed, in 44 s
+including the build, and they pass in the partition's bench check too. The simulations
+themselves take under 4 s together.
 
 The workload window takes 15,757 cycles from strobe to ``irq``, so the engine sustains 7.80 chip
 updates a cycle against the required 6.
@@ -200,6 +207,67 @@ caught, and the other three cannot change any output, as the table explains.
      - The flag is read only while ``running`` is set, and the drain start that sets
        ``running`` also clears the flag. A core reset clears ``running``, so the flag's value
        across a reset is never used.
+
+Partition mutation check
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The partition is checked where it stands, through the same testbench (``signoff run
+signoff/regen_part.toml --only mutants``, default draw, mutants in ``dut.u_part0``). It catches
+28 of 30 mutants in the general draw and 17 of 20 in the control logic, against the same bars.
+Six mutants survived the earlier runs. One is now caught, and the other five cannot change any
+output of the engine, as the table explains. Two of them are lost resets of port registers. The
+mutation check models a lost reset as a flip-flop that keeps loading its input on every edge of
+``clk``, and the core reset always spans at least one edge. The ``upd_`` and ``ctl_`` outputs
+of the top are held low by the same reset, so the flip-flop is low from that edge on.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 14 56
+
+   * - Mutant
+     - Result
+     - Reason
+   * - ``u_half0.match_first`` taken as 0 in ``select_second``
+     - caught by ``forwarding``
+     - A word with forwarded sums at distances 2 and 3, and none at distance 1, then adds both
+       sums ORed together. The four-stream windows make this happen about 250 times in each
+       partition and half.
+   * - ``port_drain_start`` has no reset
+     - survives, no output can change
+     - A drain start caught on the edge where the core enters reset stays in the register only
+       until the next edge, while the drain that it feeds is held in reset. ``core_reset``
+       places a reset 0, 1 and 2 cycles after a strobe that starts a drain, so one of them
+       catches the drain start in this register. A drain
+       that still started after the reset would put stale words ahead of the next drain.
+   * - ``port_valid`` has no reset
+     - survives, no output can change
+     - An update caught on the edge where the core enters reset stays in the register only
+       until the next edge. Meanwhile it enables a read of a chip buffer macro whose data is
+       never captured, because the read register is held in reset. ``core_reset`` resets
+       the core while updates stream into half 0. An update still valid after the reset would
+       take the place of the clear of word 0, and chips 0 and 1 of antenna 0 would keep
+       their sums.
+   * - ``u_half0.read_valid`` has no reset
+     - survives, no output can change
+     - The flag sends a slot with address 0 and no update down the pipeline after the reset,
+       which writes zero to word 0 of half 0. The clear writes zero to the same word one cycle
+       later, and nothing reads the chip buffer during the clear, because clear slots do not
+       read and the top sends no update or drain start before ``ctl_clear_done``.
+   * - ``zero_done`` of the drain stuck at 1
+     - survives, no output can change
+     - A drain that issues its last read in cycle c sets the flag on edge c + 4, when the
+       zero of the last word is written. The last word is on ``drn_`` from edge c + 4 and is
+       transferred on edge c + 5 at the earliest, so ``last_sent`` is never set before
+       ``zero_done`` and ``ctl_drain_done`` comes on the same edge.
+   * - drain ``address`` not cleared by ``start``
+     - survives, no output can change
+     - The address wraps to 0 at the 512th read of every drain and a reset clears it, so it is
+       already 0 at every start. The top never starts a drain while one runs.
+
+The last two rest on the rule that the top sends no drain start while a drain runs or in the
+cycle of ``ctl_drain_done``. A SymbiYosys proof (``abc pdr``) of ``regen_part_drain`` against
+each mutant, with starts limited by that rule, shows equal outputs in every cycle. Without the
+rule it finds a difference in both.
 
 Readings of the specification
 -----------------------------

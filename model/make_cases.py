@@ -217,6 +217,19 @@ def case_forwarding():
             run.path[k] = model.path_entry(base, antenna, delay, run.tap(1500, 2047),
                                            run.tap(1500, 2047), 8)
         assert run.window(2)["saturation"] == model.SAT_CLEAR
+
+    # Four lanes that update a word three and two updates before its newest update, with an
+    # update of another word in between, so that the newer of two forwarded sums must win. The
+    # delays were measured like the ones above, and each spacing runs once in each half.
+    for antenna, delays in ((0, (0, 28, 62, 92)), (1, (0, 28, 62, 92)), (1, (0, 36, 66, 104)),
+                            (0, (0, 36, 66, 104))):
+        run.next_context = 0
+        run.symbol_words = 0
+        base = run.user(uplink_user(run, "voice"))
+        for k, delay in enumerate(delays):
+            run.path[k] = model.path_entry(base, antenna, delay, run.tap(1500, 2047),
+                                           run.tap(1500, 2047), 8)
+        assert run.window(4)["saturation"] == model.SAT_CLEAR
     run.window(0)
     return run
 
@@ -245,6 +258,16 @@ def case_core_reset():
     run.window(count)
     run.window(count)
     run.window(count)
+    run.window(0)
+
+    # A window cut by a reset, two windows after it, then three rounds of a drain start cut by a
+    # reset, each followed by two windows, and an empty window that drains the last one
+    for _ in range(3):
+        run.window(count)
+    for _ in range(3):
+        run.window(0)
+        run.window(count)
+        run.window(count)
     run.window(0)
     run.path[200] = model.path_entry(0, 1, 200, 123, -456, 7)
     run.params = [200, run.path[200] & 0xFFFFFFFF, run.path[200] >> 32]

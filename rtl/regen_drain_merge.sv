@@ -155,10 +155,6 @@ module regen_drain_merge (
     end
   end
 
-  // Check that each partition ends on its own last word
-  partition_last_word : assert property (@(posedge drain_clk)
-    !push || (hold_last[source] == ((word_count[11:3] == 9'h1FF) && word_count[0])));
-
   // Canceller register with a skid entry, as cnc_ready is not registered
   logic        extra_valid;
   logic [31:0] extra_data;

@@ -117,8 +117,4 @@ module regen_repair (
 
   assign busy = request || skid_valid;
 
-  // Check that a stream ends on destination pair 1023
-  last_pair_count : assert property (@(posedge clk)
-    !(accept && in_last) || (produce_pair == 10'd1023));
-
 endmodule

@@ -18,9 +18,9 @@ name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
 
 [[macro]]
 name = "regen_part"
-lef = "build/regen_part/views/regen_part.lef"
+lef = "build/regen_part/regen_part.lef"
 gds = "build/regen_part/final.gds"
-lib = { slow = "build/regen_part/views/regen_part_slow.lib", typical = "build/regen_part/views/regen_part_typ.lib", fast = "build/regen_part/views/regen_part_fast.lib" }
+lib = { slow = "build/regen_part/regen_part_slow.lib", typical = "build/regen_part/regen_part_typ.lib", fast = "build/regen_part/regen_part_fast.lib" }
 
 [[mode]]
 name = "func"

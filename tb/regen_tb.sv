@@ -42,6 +42,10 @@ module regen_tb;
   localparam int AXI_TIMEOUT = 3000;
   localparam int MAX_ERRORS = 20;
 
+  // Core reset 640 cycles after a strobe served at once, when a window of eight streams sends an
+  // update to every partition in nearly every cycle
+  localparam int MID_WINDOW_CYCLES = 640;
+
   // Canceller ready patterns
   localparam int READY_ALWAYS = 0;
   localparam int READY_RANDOM = 1;
@@ -129,7 +133,7 @@ module regen_tb;
   logic [127:0] window_memory [0:63];
   logic [79:0] table_memory [0:1023];
   logic [63:0] symbol_memory [0:4095];
-  logic [31:0] expected_memory [0:16 * WINDOW_WORDS];
+  logic [31:0] expected_memory [0:24 * WINDOW_WORDS];
   logic [63:0] alternative_memory [0:2047];
   logic [31:0] parameter_memory [0:15];
 
@@ -145,8 +149,8 @@ module regen_tb;
   int drain_word = 0;
   int drains_checked = 0;
   bit drain_abandon = 1'b0;
-  bit slot_deviated [0:15];
-  int slot_saturation [0:15];
+  bit slot_deviated [0:23];
+  int slot_saturation [0:23];
   bit cnc_held = 1'b0;
   logic [32:0] cnc_held_word = '0;
   int ready_mode = READY_ALWAYS;
@@ -765,10 +769,10 @@ module regen_tb;
     else check_read(BUSY_CYCLES_ADDRESS, 0, "BUSY_CYCLES after an empty window");
   endtask
 
-  task automatic wait_drains(input int timeout = 200000);
+  task automatic wait_drains(input int timeout = 200000, input int left = 0);
     longint start;
     start = cycle;
-    while (drain_queue.size() != 0) begin
+    while (drain_queue.size() > left) begin
       clk_wait(16);
       if (cycle - start > longint'(timeout)) begin
         fail($sformatf("%0d drains still expected after %0d cycles (word %0d)", drain_queue.size(), timeout,
@@ -1008,7 +1012,62 @@ module regen_tb;
     if (flight_write_response == SLVERR && entry != {32'h0, 32'h0})
       fail($sformatf("write answered SLVERR but the entry reads 0x%016h", entry));
     play_window(3);
+
+    // Reset while updates stream into chip buffer half 0, then check the next window in that half
+    wait_drains();
+    load_window(4);
+    send_symbols(4, 0);
+    start_window(4);
+    wait_swap(3);
+    expect_read(STATUS_ADDRESS, status);
+    if (!status[WINDOW_ACTIVE]) fail("window 4 done before its reset");
+    while (cycle < strobe_cycle + MID_WINDOW_CYCLES) clk_wait(1);
+    reset_core("rst_n low in mid-window on chip buffer half 0");
+    play_window(5);
+    play_window(6);
+
+    // Reset as the drain start of the previous window reaches the partitions, then check the drain
+    // of the next window. The lag sets the cycles from the rise of win_strobe to the fall of rst_n.
+    for (int lag = 0; lag < 3; lag++) begin
+      wait_drains(200000, 1);
+      poll(STATUS_ADDRESS, 32'hF06, 32'h0, 20000, "window, drain and strobes done before the drain start");
+      load_window(7 + 3 * lag);
+      strobe_into_reset(lag);
+      reset_core($sformatf("rst_n low %0d cycles after a strobe that starts a drain", lag));
+      play_window(8 + 3 * lag);
+      play_window(9 + 3 * lag);
+    end
+    play_window(16);
     finish_test();
+  endtask
+
+  // Strobe with rst_n falling lag cycles after win_strobe rises, abandoning the drain that it starts
+  task automatic strobe_into_reset(input int lag);
+    clk_drive();
+    win_strobe = 1'b1;
+    strobe_cycle = cycle + 1;
+    strobes_sent++;
+    drain_abandon = 1'b1;
+    if (lag == 0) rst_n = 1'b0;
+    clk_drive();
+    win_strobe = 1'b0;
+    if (lag == 1) rst_n = 1'b0;
+    clk_drive();
+    rst_n = 1'b0;
+  endtask
+
+  // Hold rst_n low for 16 cycles, abandoning every window and drain, and wait for the clear
+  task automatic reset_core(input string what);
+    note(what);
+    drain_abandon = 1'b1;
+    rst_n = 1'b0;
+    clk_wait(16);
+    rst_n = 1'b1;
+    reset_release_cycle = cycle;
+    windows_swapped = 0;
+    strobes_sent = 0;
+    sym_quiet = 1'b0;
+    wait_clear_done();
   endtask
 
   // AXI reset in mid-traffic while the core runs on
