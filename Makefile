@@ -12,7 +12,7 @@ SHELL := /bin/bash
 .SHELLFLAGS := -o pipefail -ec
 .NOTPARALLEL:
 .DELETE_ON_ERROR:
-.PHONY: all part top ci-part-gpl kit clean-part clean-top FORCE \
+.PHONY: all part top ci ci-part-gpl ci-function ci-xcheck ci-floorplan ci-early kit clean-part clean-top FORCE \
   part-synth part-floorplan part-scan part-pdn part-gpl part-place part-abstract \
   top-synth top-floorplan top-scan top-pdn top-gpl top-place
 
@@ -21,6 +21,7 @@ LIBRARY := flow/lib/flow.tcl flow/lib/kit.tcl flow/lib/place.tcl
 PART := $(BUILD)/regen_part
 TOP := $(BUILD)/regen_top
 PART_VIEWS := $(PART)/regen_part.lef $(PART)/regen_part_slow.lib $(PART)/regen_part_fast.lib
+PART_VIEW_SDC := $(PART)/regen_part_views.sdc
 
 all: part top
 
@@ -95,15 +96,20 @@ endef
 $(eval $(call level,regen_part,$(PART_RTL),$(PART_SDC),))
 $(eval $(call level,regen_top,$(TOP_RTL),$(TOP_SDC),$(PART_VIEWS)))
 
-# Partition views for the top
+# Partition views
 # Each Liberty view is written in a session of its own, because with several
-# corners loaded every view gets the slow corner's clock-to-output.
+# corners loaded every view gets the slow corner's clock-to-output. The views
+# are timed with a copy of the constraints that has no driving cell on the
+# clock port. The top reads the slow and fast views, and the typical one is
+# for hand-off.
 $(PART)/abstract.stamp: $(PART)/placed.odb flow/stages/abstract.tcl flow/regen_part/setup.tcl $(LIBRARY) $(KIT) FORCE
 	$(call stamp,$(dir $(PART_SDC))*.sdc)
 $(PART)/regen_part.lef: $(PART)/abstract.stamp
 	$(call openroad,regen_part,abstract,$(PART_SDC))
-$(PART)/regen_part_%.lib: $(PART)/abstract.stamp
-	$(call openroad,regen_part,abstract,$(PART_SDC),_$*)
+$(PART_VIEW_SDC): $(PART)/abstract.stamp
+	$(call openroad,regen_part,abstract,$(PART_SDC),_sdc)
+$(PART)/regen_part_%.lib: $(PART_VIEW_SDC)
+	$(call openroad,regen_part,abstract,$(PART_VIEW_SDC),_$*)
 
 # Level and stage targets
 part-synth: $(PART)/synth.v
@@ -112,7 +118,7 @@ part-scan: $(PART)/scan.odb
 part-pdn: $(PART)/pdn.odb
 part-gpl: $(PART)/global_place.odb
 part-place: $(PART)/placed_timing.rpt
-part-abstract: $(PART_VIEWS)
+part-abstract: $(PART_VIEWS) $(PART)/regen_part_typ.lib
 part: part-place part-abstract
 
 top-synth: $(TOP)/synth.v
@@ -126,7 +132,25 @@ top: top-place
 # Continuous integration
 # The stages stop on a constraint that matches nothing, an unconstrained
 # endpoint, an illegal macro or an unconnected supply.
+CI := $(BUILD)/ci
+
 ci-part-gpl: part-gpl
+
+ci-function:
+	signoff run signoff/regen_part.toml --only lock,design,bench,coverage,mutants --out $(CI)/regen_part
+	signoff run signoff/regen_top.toml --only lock,design,bench,coverage,mutants --out $(CI)/regen_top
+
+ci-xcheck:
+	scripts/xcheck.sh
+
+ci-floorplan: $(PART)/placed.odb
+	FLOW_LEVEL=regen_part CHECK_ODB=$(PART)/placed.odb openroad -no_init -no_splash -exit scripts/check_floorplan.tcl
+
+ci-early: $(PART)/placed.odb $(TOP)/synth.v
+	signoff run signoff/regen_part.toml --early $(PART)/placed.odb --out $(CI)/regen_part.early
+	signoff run signoff/regen_top.toml --early $(TOP)/synth.v --out $(CI)/regen_top.early
+
+ci: ci-part-gpl ci-function ci-xcheck ci-floorplan ci-early
 
 # Kit set-up
 # The generated files are committed, so this runs only when the kit changes.

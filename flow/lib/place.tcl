@@ -52,6 +52,7 @@ proc driver_of {net} {
 }
 
 # Flops that capture a net directly or through up to two gates, such as a load enable mux
+# A clock gate's output is a clock, so the search stops at clock gates.
 proc capture_flops {net {depth 2}} {
   set flops {}
   foreach term [$net getITerms] {
@@ -59,7 +60,7 @@ proc capture_flops {net {depth 2}} {
     set inst [$term getInst]
     if {[is_flop $inst]} {
       lappend flops $inst
-    } elseif {$depth > 0 && ![[$inst getMaster] isBlock]} {
+    } elseif {$depth > 0 && ![[$inst getMaster] isBlock] && [[$inst getMaster] getName] ni $::clock_gates} {
       foreach output [$inst getITerms] {
         if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
           lappend flops {*}[capture_flops [$output getNet] [expr {$depth - 1}]]
@@ -132,13 +133,16 @@ proc place_boundary_flops {} {
   log_step "$count boundary flops placed at their pins"
 }
 
-# Put each clock gate that a clock port drives next to that port, with its enable flop
+# Put each clock gate of the RTL that a clock port drives next to that port, with its enable flop
+# The gates that synthesis inferred from register enables are left to the
+# placer, which keeps them beside their registers.
 proc place_root_gates {} {
   set block [ord::get_db_block]
   set core [$block getCoreArea]
   set count 0
   foreach inst [$block getInsts] {
     if {[[$inst getMaster] getName] ni $::clock_gates} continue
+    if {[string match *enable_gate_* [$inst getName]]} continue
     set clock [[$inst findITerm CLK] getNet]
     set ports [$clock getBTerms]
     if {[llength $ports] == 0} continue

@@ -34,6 +34,21 @@ opt -purge
 # Tcl's own rename shadows the Yosys command of that name.
 yosys rename -wire
 
+# Let the enable of a synchronous clear cover the clear
+# clockgate drops the enable and keeps the clear, so a clear that overrides
+# the enable would otherwise act only on enabled cycles.
+dfflegalize -cell {$_SDFFCE_????_} 01 {t:$_SDFFE_*}
+opt_merge
+
+# Gate the clock of every register group that shares an enable
+# A gate takes 30.8 um2 and a 4.6 fF clock pin, and each register behind it
+# saves an 18.1 um2 mux and a 2.7 fF clock pin. Groups of four and more get
+# a gate, which then saves area and over half its branch's clock load while
+# closed. The test enable is tied low here and joined to test_mode in the
+# scan stage.
+clockgate -pos sg13g2_slgcp_1 GATE:CLK:GCLK -tie_lo SCE -min_net_size 4
+yosys rename -enumerate -pattern enable_gate_% t:sg13g2_slgcp_1
+
 # Map flip-flops and logic to the production cells
 set dont_use {}
 foreach cell $dont_use_cells { lappend dont_use -dont_use $cell }
