@@ -210,19 +210,61 @@ partition chains, so the eight top chains are close in length. A chain does not 
 drives its domain's reset straight from the pin, so a scanned synchronizer stage cannot reset the
 chains in mid-shift. In mode ``shift`` both clocks run at 25 MHz.
 
+Sizes
+-----
+
+The first estimate was 15,000 cells for each partition and for the top's own logic. The
+synthesized figures replace it. They count cells without buffers and ties, with
+``UPD_QUEUE_DEPTH`` at 4, and with a clock gate in place of the enable of every group of four or
+more registers.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Cells
+     - Flip-flops
+     - Standard-cell area
+     - Clock gates
+   * - ``regen_part``
+     - 10,744
+     - 1,153
+     - 153,539 um2
+     - 7
+   * - ``regen_top``, own logic
+     - 40,067
+     - 9,922
+     - 787,562 um2
+     - 253
+
+The queue depth was set to 4, the smallest the plan allows, because it comes nearest the planned
+size. No queue held more than three updates in any run, and the sustained rate is 7.80 chip
+updates a cycle at depths 4, 8 and 12 alike. Each step of four entries adds about 6,000 cells
+across the four queues.
+
+The top is 2.7 times its estimate. Its flip-flops take 62% of its area, and most of them are in
+the four lanes of the chip synthesizer, which each keep a current and a next stream descriptor
+and two 32-bit symbol words for each of eight channels. The partition is below its estimate,
+because its multipliers map into fewer cells than expected. These figures are the planned sizes
+from here on. The whole block is then about 43,000 cells of logic in the four partitions and
+40,000 at the top, which is about 109,000 placed cells with buffers and repair, against the first
+estimate of 75,000.
+
 Floorplan
 ---------
 
-The starting sizes come from 15,000 cells of about 17 um2 for each partition and for the top's
-own logic, at a starting utilization of 52%, counted as standard cells and macros over the core.
-They are redone from the first synthesis.
+The starting sizes below are those of the first estimate. The flow derives the actual sizes from
+the synthesized netlist at a starting utilization of 52%, counted as standard cells and macros
+over the core.
 
 Partition. The four macros take 4 x 150,650 um2, so the core is about
 (255,000 + 602,600) / 0.52 = 1.65 mm2, which at 1.4:1 is about 1,520 by 1,086 um. The macros are
 a column of two facing pairs on the side away from the ports, one pair for each buffer half. In a
 pair the upper macro is R0 and the lower one MX, so both pin rows face a shared channel that holds
-the capture, forward, add and write logic of that half. The channel starts at 100 um, because the
-forwarding history alone is about 200 flip-flops a half. The channels open toward the logic
+the capture, forward, add and write logic of that half. The channel was planned at 100 um,
+because the forwarding history alone is about 200 flip-flops a half. With the synthesized size the
+1.4:1 core at 52% is 1,423.68 by 1,016.82 um, so two pairs of 219.77 um macros leave a channel of
+60.48 um, which holds the half's logic at the placed utilization of 54.4%. The channels open toward the logic
 region, which holds the port register, the multipliers and the drain, with the ports at the corner
 that faces the spine and the centre of the die.
 
@@ -232,7 +274,9 @@ between the partitions are at most 40 um. The spine is about 560 um high. Its we
 symbol buffers as a facing pair beside the control logic and the west pins. Its east end holds
 the context and path tables as a facing pair and the drain merge beside the east pins. Between
 them are the lanes, the issuer and the crossbar queues, each queue at its partition's port corner.
-The die is then about 3.1 by 2.8 mm.
+The die is then about 3.1 by 2.8 mm. With the synthesized top the spine is 786.24 um high at a
+utilization of 55% of its own area, and the die is 2,948.16 by 2,910.60 um. The channel between
+the left and right partitions is 20.16 um.
 
 Pins. Control, symbols, strobe, clocks, resets and test pins are on the west edge, and the
 canceller stream is on the east edge. A partition's ports are on its edge facing the spine, at the

@@ -1,0 +1,76 @@
+Runs
+====
+
+Each row is one run of the flow that decided something. Stage is the last stage reached. Slack
+is at the slow corner with the stage's own clocks (ideal before the clock tree). Hold, overflow
+and DRC figures exist only from the stages that produce them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Level
+     - Stage
+     - WNS (ns)
+     - TNS (ns)
+     - Hold (ns)
+     - Overflow
+     - DRC
+     - Std-cell area (um2)
+     - Record
+   * - placement-1a
+     - before ``c049152``
+     - ``regen_part``
+     - detailed placement
+     - -0.538
+     - -8.967
+     - not run
+     - not run
+     - not run
+     -
+     - :doc:`placement-1`
+   * - placement-1b
+     - ``c049152``
+     - ``regen_part``
+     - detailed placement
+     - +0.148
+     - 0
+     - not run
+     - not run
+     - not run
+     - 157,635 (synthesis)
+     - :doc:`placement-1`
+   * - placement-1b
+     - ``c049152``
+     - ``regen_top``
+     - detailed placement
+     - +0.902
+     - 0
+     - not run
+     - not run
+     - not run
+     - 1,000,043 (synthesis)
+     - :doc:`placement-1`
+   * - placement-2
+     - ``eb35c0f``
+     - ``regen_part``
+     - detailed placement
+     - +0.872
+     - 0
+     - not run
+     - not run
+     - not run
+     - 153,539 (synthesis)
+     - :doc:`placement-2`
+   * - placement-2
+     - ``eb35c0f``
+     - ``regen_top``
+     - detailed placement
+     - +1.135
+     - 0
+     - not run
+     - not run
+     - not run
+     - 787,562 (synthesis)
+     - :doc:`placement-2`
