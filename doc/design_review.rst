@@ -71,7 +71,7 @@ in :doc:`verification`.
      - minor
      - Edges are counted from the port register's capture. The write is on edge 4, five edges
        from the pins, and one spare stage is allowed.
-     - assertion in ``regen_part``, active in every run
+     - formal proof ``make prove``
    * - R9
      - The 2P macro needs 0.98 to 1.04 ns of hold on ``B_DIN`` at the slow corner and up to
        0.40 ns at the fast one, above the plan's figures.

@@ -650,6 +650,6 @@ and no drain start before ``ctl_clear_done``, and no drain start while a drain r
 
 An update is on the pins in the cycle where ``upd_valid`` is high. The port register captures it
 on the next edge (edge 0), and its sums are written into the chip buffer on edge 4, five edges
-after the pins. The limit is six edges from the pins, and an assertion in the partition checks
-it. An update reads its word on edge 1, so every earlier update whose write lands on or after
+after the pins. The limit is six edges from the pins, and a formal proof of the partition
+(``make prove``) shows it for every update. An update reads its word on edge 1, so every earlier update whose write lands on or after
 that edge (the previous three) is forwarded to it from the pipeline instead of the read data.

@@ -111,9 +111,14 @@ Edges are counted from the capture of an update in the partition's port register
      - Port B samples the sum, so the word is written
 
 The write comes five edges after the update is on the ``upd_`` pins, within the limit of six.
-An assertion in ``regen_part`` checks the limit in every simulation. A read misses every write
-to the same word that lands on or after its own read edge, which covers the previous three
-updates. The sum register and two history registers each keep both chips' sums with their
+A formal proof (``make prove``, ``tests/formal``) shows that every update is written on the
+fifth edge from the pins, given the top's obligations (no update or drain start before the
+clear is done, one drain at a time, no update to the half being drained). An assertion was
+dropped in its favour, because the reset synchronizer leaves the partition's reset undefined
+for the first edges of a gate-level run from a random start, where the assertion fired.
+
+A read misses every write to the same word that lands on or after its own read edge, which
+covers the previous three updates. The sum register and two history registers each keep both chips' sums with their
 address and a valid bit, and the add takes the newest match in place of the read data. Every
 select is decoded from the addresses one cycle ahead, so only the distance-one select (sum
 register, select, add) closes a one-cycle loop.

@@ -150,7 +150,8 @@ Runs
        sequencer's reads, and compares them with the values written.
      - lane stream changes, table access
 
-The partition latency limit is asserted inside ``regen_part`` and is not checked here. The scan
+The partition latency limit is shown by a formal proof (``make prove``) and is not checked
+here. The scan
 shift simulation covers R6.
 
 Results

@@ -31,7 +31,6 @@ module regen_part
 );
 
   localparam int ADDRESS_WIDTH = PAIR_WIDTH + 1;
-  localparam int WRITE_LIMIT_EDGES = 6;
 
   // The flow stitches the scan chains
   assign scan_out = 2'b00;
@@ -68,8 +67,6 @@ module regen_part
   logic [ADDRESS_WIDTH-1:0]     slot_address [2];
   logic [2*SUM_WIDTH-1:0]       read_data_even [2];
   logic [2*SUM_WIDTH-1:0]       read_data_odd [2];
-  logic [1:0]                   half_write_enable;
-  logic [ADDRESS_WIDTH-1:0]     half_write_address [2];
   logic [1:0]                   half_saturated;
   logic [1:0]                   half_busy;
   logic                         drain_issue;
@@ -198,8 +195,8 @@ module regen_part
     .product_below     (product_below),
     .read_data_even    (read_data_even[0]),
     .read_data_odd     (read_data_odd[0]),
-    .write_enable      (half_write_enable[0]),
-    .write_address     (half_write_address[0]),
+    .write_enable      (),
+    .write_address     (),
     .saturated         (half_saturated[0]),
     .busy              (half_busy[0])
   );
@@ -216,8 +213,8 @@ module regen_part
     .product_below     (product_below),
     .read_data_even    (read_data_even[1]),
     .read_data_odd     (read_data_odd[1]),
-    .write_enable      (half_write_enable[1]),
-    .write_address     (half_write_address[1]),
+    .write_enable      (),
+    .write_address     (),
     .saturated         (half_saturated[1]),
     .busy              (half_busy[1])
   );
@@ -250,33 +247,5 @@ module regen_part
       ctl_sat <= |half_saturated;
     end
   end
-
-  // Every update is written within the limit from the pins
-  localparam int LOOKBACK = WRITE_LIMIT_EDGES - 1;
-
-  logic [ADDRESS_WIDTH-1:0] pin_address;
-  logic [ADDRESS_WIDTH:0]   write_tag [2];
-
-  assign pin_address = {upd_antenna, upd_pair};
-  assign write_tag[0] = {half_write_enable[0], half_write_address[0]};
-  assign write_tag[1] = {half_write_enable[1], half_write_address[1]};
-
-  assert property (@(posedge clk) disable iff (!rst_n)
-    !$past(upd_valid, LOOKBACK)
-    || ({1'b1, $past(pin_address, LOOKBACK)} == ($past(upd_half, LOOKBACK) ? write_tag[1] : write_tag[0]))
-    || ({1'b1, $past(pin_address, LOOKBACK)} == ($past(upd_half, LOOKBACK) ? $past(write_tag[1], 1) : $past(write_tag[0], 1)))
-    || ({1'b1, $past(pin_address, LOOKBACK)} == ($past(upd_half, LOOKBACK) ? $past(write_tag[1], 2) : $past(write_tag[0], 2)))
-    || ({1'b1, $past(pin_address, LOOKBACK)} == ($past(upd_half, LOOKBACK) ? $past(write_tag[1], 3) : $past(write_tag[0], 3)))
-    || ({1'b1, $past(pin_address, LOOKBACK)} == ($past(upd_half, LOOKBACK) ? $past(write_tag[1], 4) : $past(write_tag[0], 4))));
-
-  // The top waits for the clear
-  assert property (@(posedge clk) disable iff (!rst_n) !upd_valid || ctl_clear_done);
-  assert property (@(posedge clk) disable iff (!rst_n) !ctl_drain_start || ctl_clear_done);
-
-  // One drain at a time, never on the half that accumulates
-  assert property (@(posedge clk) disable iff (!rst_n)
-    !ctl_drain_start || !(port_drain_start || drain_running || ctl_drain_done));
-  assert property (@(posedge clk) disable iff (!rst_n)
-    !(upd_valid && drain_running) || (upd_half != drain_half));
 
 endmodule

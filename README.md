@@ -22,7 +22,7 @@ made yet, so every figure after placement is open.
 | --- | --- | --- | --- |
 | Core clock | 115.2 MHz (8.6805 ns), setup at 1.08 V, 125 C, 5% OCV, 0.26 ns uncertainty | placed WNS +0.872 ns (`regen_part`), +1.135 ns (`regen_top`), ideal clocks | placement-2 |
 | Sustained rate | at least 6 chip updates a cycle over 60 streams | 7.80 (122,880 updates in 15,757 cycles), `UPD_QUEUE_DEPTH` 4 | bench `workload`, commit `8a550f8` |
-| Write latency | at most 6 edges from the `upd_` pins | 5, asserted in every simulation | `regen_part` assertion |
+| Write latency | at most 6 edges from the `upd_` pins | 5, for every update | formal proof, `make prove` |
 | Cells | about 15,000 a partition and 15,000 of the top's own | 10,744 and 40,067 after synthesis, without buffers and ties | placement-2 |
 | Placed cells | about 75,000 | about 109,000 (4 x 13,267 and 55,787) | placement-2 |
 | SRAMs | 20 | 20 | synthesis |
@@ -38,7 +38,7 @@ made yet, so every figure after placement is open.
 The figures come from the runs named in the last column, recorded in `runs/`. The cell counts are
 above the first estimate, and the plan's sizes section gives the cause and the corrected figures.
 
-Open items are listed in `signoff/pending` and `tb/pending`.
+Open items are listed in `signoff/pending`.
 
 ## Using the repository
 
