@@ -12,9 +12,9 @@ SHELL := /bin/bash
 .SHELLFLAGS := -o pipefail -ec
 .NOTPARALLEL:
 .DELETE_ON_ERROR:
-.PHONY: all part top ci ci-part-gpl ci-function ci-xcheck ci-floorplan ci-early kit clean-part clean-top FORCE \
+.PHONY: all part top ci ci-part-gpl ci-function ci-xcheck ci-floorplan ci-scan ci-early kit clean-part clean-top FORCE \
   part-synth part-floorplan part-scan part-pdn part-gpl part-place part-abstract \
-  top-synth top-floorplan top-scan top-pdn top-gpl top-place
+  top-synth top-floorplan top-scan top-pdn top-gpl top-place scan-sim
 
 KIT := $(addprefix flow/kit/,cells.tcl clock_cells.tcl rc.tcl tracks.tcl)
 LIBRARY := flow/lib/flow.tcl flow/lib/kit.tcl flow/lib/place.tcl
@@ -82,7 +82,13 @@ $(BUILD)/$(1)/global_place.stamp: $(BUILD)/$(1)/pdn.odb flow/stages/global_place
 $(BUILD)/$(1)/global_place.odb: $(BUILD)/$(1)/global_place.stamp
 	$$(call openroad,$(1),global_place,$(3))
 
-$(BUILD)/$(1)/placed.stamp: $(BUILD)/$(1)/global_place.odb flow/stages/detail_place.tcl flow/$(1)/setup.tcl $(LIBRARY) $(KIT) FORCE
+$(BUILD)/$(1)/stitch.stamp: $(BUILD)/$(1)/global_place.odb flow/stages/stitch.tcl flow/$(1)/setup.tcl $(LIBRARY) $(KIT) $(if $(4),$(PART)/scan_chains.txt) FORCE
+	$$(call stamp,$(dir $(3))*.sdc)
+$(BUILD)/$(1)/stitch.odb: $(BUILD)/$(1)/stitch.stamp
+	$$(call openroad,$(1),stitch,$(3))
+$(BUILD)/$(1)/scan_chains.txt: $(BUILD)/$(1)/stitch.odb
+
+$(BUILD)/$(1)/placed.stamp: $(BUILD)/$(1)/stitch.odb flow/stages/detail_place.tcl flow/$(1)/setup.tcl $(LIBRARY) $(KIT) FORCE
 	$$(call stamp,$(dir $(3))*.sdc)
 $(BUILD)/$(1)/placed.odb: $(BUILD)/$(1)/placed.stamp
 	$$(call openroad,$(1),detail_place,$(3))
@@ -91,6 +97,12 @@ $(BUILD)/$(1)/report.stamp: $(BUILD)/$(1)/placed.odb flow/stages/report.tcl flow
 	$$(call stamp,$(dir $(3))*.sdc)
 $(BUILD)/$(1)/placed_timing.rpt: $(BUILD)/$(1)/report.stamp
 	$$(call openroad,$(1),report,$(3))
+
+$(BUILD)/$(1)/netlist.stamp: $(BUILD)/$(1)/placed.odb flow/stages/netlist.tcl flow/$(1)/setup.tcl $(LIBRARY) $(if $(4),$(PART)/scan_lengths.txt) FORCE
+	$$(call stamp)
+$(BUILD)/$(1)/placed.v: $(BUILD)/$(1)/netlist.stamp
+	$$(call openroad,$(1),netlist,$(3))
+$(BUILD)/$(1)/scan_lengths.txt: $(BUILD)/$(1)/placed.v
 endef
 
 $(eval $(call level,regen_part,$(PART_RTL),$(PART_SDC),))
@@ -111,6 +123,35 @@ $(PART_VIEW_SDC): $(PART)/abstract.stamp
 $(PART)/regen_part_%.lib: $(PART_VIEW_SDC)
 	$(call openroad,regen_part,abstract,$(PART_VIEW_SDC),_$*)
 
+# Partition clock tree, routing and fill
+# final.odb and final.gds are written by one run of the final stage.
+.PHONY: part-cts part-grt part-route part-final
+$(PART)/cts.stamp: $(PART)/placed.odb flow/stages/cts.tcl flow/regen_part/clock.tcl flow/regen_part/setup.tcl $(LIBRARY) $(KIT) FORCE
+	$(call stamp,$(dir $(PART_SDC))*.sdc)
+$(PART)/cts.odb: $(PART)/cts.stamp
+	$(call openroad,regen_part,cts,$(PART_SDC))
+
+$(PART)/grt.stamp: $(PART)/cts.odb flow/stages/global_route.tcl flow/regen_part/clock.tcl flow/regen_part/setup.tcl $(LIBRARY) $(KIT) FORCE
+	$(call stamp,$(dir $(PART_SDC))*.sdc)
+$(PART)/grt.odb: $(PART)/grt.stamp
+	$(call openroad,regen_part,global_route,$(PART_SDC))
+
+$(PART)/routed.stamp: $(PART)/grt.odb flow/stages/detail_route.tcl flow/regen_part/setup.tcl $(LIBRARY) $(KIT) FORCE
+	$(call stamp,$(dir $(PART_SDC))*.sdc)
+$(PART)/routed.odb: $(PART)/routed.stamp
+	$(call openroad,regen_part,detail_route,$(PART_SDC))
+
+$(PART)/final.stamp: $(PART)/routed.odb flow/stages/final.tcl flow/stages/stream.py flow/regen_part/setup.tcl $(LIBRARY) $(KIT) FORCE
+	$(call stamp,$(dir $(PART_SDC))*.sdc)
+$(PART)/final.gds: $(PART)/final.stamp
+	$(call openroad,regen_part,final,$(PART_SDC))
+$(PART)/final.odb: $(PART)/final.gds
+
+part-cts: $(PART)/cts.odb
+part-grt: $(PART)/grt.odb
+part-route: $(PART)/routed.odb
+part-final: $(PART)/final.gds
+
 # Level and stage targets
 part-synth: $(PART)/synth.v
 part-floorplan: $(PART)/floorplan.odb
@@ -129,6 +170,16 @@ top-gpl: $(TOP)/global_place.odb
 top-place: $(TOP)/placed_timing.rpt
 top: top-place
 
+# Scan shift simulation of the placed netlists
+scan-sim: $(PART)/placed.v $(TOP)/placed.v
+	scripts/scan_shift_sim.sh regen_part $(BUILD)
+	scripts/scan_shift_sim.sh regen_top $(BUILD)
+
+# Formal proof
+.PHONY: prove
+prove:
+	scripts/prove_latency.sh
+
 # Continuous integration
 # The stages stop on a constraint that matches nothing, an unconstrained
 # endpoint, an illegal macro or an unconnected supply.
@@ -146,11 +197,14 @@ ci-xcheck:
 ci-floorplan: $(PART)/placed.odb
 	FLOW_LEVEL=regen_part CHECK_ODB=$(PART)/placed.odb openroad -no_init -no_splash -exit scripts/check_floorplan.tcl
 
-ci-early: $(PART)/placed.odb $(TOP)/synth.v
+ci-early: $(PART)/placed.odb $(PART)/regen_part_typ.lib $(TOP)/synth.v
 	signoff run signoff/regen_part.toml --early $(PART)/placed.odb --out $(CI)/regen_part.early
 	signoff run signoff/regen_top.toml --early $(TOP)/synth.v --out $(CI)/regen_top.early
 
-ci: ci-part-gpl ci-function ci-xcheck ci-floorplan ci-early
+ci-scan: $(PART)/placed.v
+	scripts/scan_shift_sim.sh regen_part $(BUILD)
+
+ci: ci-part-gpl ci-function ci-xcheck ci-floorplan ci-scan ci-early prove
 
 # Kit set-up
 # The generated files are committed, so this runs only when the kit changes.

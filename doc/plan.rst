@@ -215,6 +215,31 @@ partition chains, so the eight top chains are close in length. A chain does not 
 drives its domain's reset straight from the pin, so a scanned synchronizer stage cannot reset the
 chains in mid-shift. In mode ``shift`` both clocks run at 25 MHz.
 
+The chains are stitched by location after global placement. The 160 ``axi_clk`` registers close
+chains 3 and 4 behind one lockup latch each (``sg13g2_dllrq_1``, open while the ``clk`` of the
+launching register is low).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Chains
+     - Flip-flops a chain
+     - Lockup latches
+   * - ``regen_part``
+     - 2
+     - 577 and 576
+     - none
+   * - ``regen_top``
+     - 8
+     - 1,817 (chains 0 to 3) and 1,816 (chains 4 to 7), each a partition chain and a segment
+       of the top's own registers
+     - 2
+
+``make scan-sim`` shifts an alternating pattern that changes phase partway through every chain
+of the placed netlists in mode ``shift`` and checks that it comes out after exactly the chain
+length that the database gives.
+
 Sizes
 -----
 

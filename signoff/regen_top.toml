@@ -42,6 +42,17 @@ from = ["rst_n", "axi_rst_n"]
 modes = ["func"]
 reason = "asynchronous reset pins, each sampled by its own domain's reset synchronizer"
 
+[[crossing]]
+scheme = "other"
+from = ["rst_n", "axi_rst_n"]
+modes = ["shift"]
+reason = "with test_mode high each domain's reset follows its pin, so that a scanned synchronizer stage cannot reset the chains while they shift"
+
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lockup latches where a scan chain passes from clk registers to axi_clk registers"
+
 [[timing.port]]
 name = "s_axi_*"
 modes = ["shift"]

@@ -8,3 +8,12 @@ set clock_tree_root [lindex $clock_buffers end]
 # Liberty's fanout limit of 8 binds clock nets too.
 set clock_tree_cluster_size 8
 set clock_tree_buffer_distance 100
+
+# Clock the SRAMs ahead of their capture registers
+# The advance shortens the macros' read path and covers part of their input
+# hold, which reaches 1.04 ns on B_DIN at the slow corner.
+set sram_clock_advance 0.3
+set sram_clock_buffer sg13g2_buf_8
+
+# Repair hold at both corners with a small margin
+set hold_margin 0.06

@@ -7,10 +7,7 @@ set keep_instances {u_ctrl u_chipsynth u_issuer}
 set clock_period 8.6805
 
 # Constraints
-# Until the partitions' chains are stitched, their scan inputs drive nothing
-# and their scan outputs are tied low, so their timing views have no arcs on
-# these pins and the top's scan outputs have no path.
-set excused_endpoints {scan_out* u_part*/scan_in*}
+set excused_endpoints {}
 
 # Floorplan
 set spine_height 560.0

@@ -1,7 +1,7 @@
 # Timing repair and detailed placement
 source flow/lib/flow.tcl
 source flow/lib/place.tcl
-open_stage global_place
+open_stage stitch
 release_held_cells
 estimate_parasitics -placement
 

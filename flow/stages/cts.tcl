@@ -1,0 +1,219 @@
+# Clock tree synthesis
+source flow/lib/flow.tcl
+source flow/lib/place.tcl
+source flow/$::env(FLOW_LEVEL)/clock.tcl
+open_stage placed
+set block [ord::get_db_block]
+
+# Timer pin of an instance
+# Pins are found from the timer's own cells, because the names that the tree
+# builder gives to branches behind hierarchical nets hold a backslash.
+proc timer_pin {inst terminal} {
+  global timer_cells
+  if {![info exists timer_cells([$inst getName])]} {
+    foreach cell [get_cells *] { set timer_cells([[sta::sta_to_db_inst $cell] getName]) $cell }
+  }
+  foreach pin [get_pins -of_objects $timer_cells([$inst getName])] {
+    if {[get_property $pin lib_pin_name] eq $terminal} { return $pin }
+  }
+  error "flow: [$inst getName] has no pin $terminal"
+}
+
+# Latest rising clock arrival at a pin of an instance, in seconds
+proc clock_arrival {inst terminal} {
+  set vertex [lindex [[timer_pin $inst $terminal] vertices] 0]
+  return [[sta::vertex_worst_arrival_path_rf $vertex rise max] arrival]
+}
+
+# Put a clock buffer between a net and some of its loads, at a point in microns
+# The new net takes a name of its own, because a netlist cannot give a wire
+# and a cell the same name.
+proc add_clock_buffer {name master net loads x y} {
+  set block [ord::get_db_block]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
+  set output [odb::dbNet_create $block ${name}_out]
+  $output setSigType CLOCK
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm X] connect $output
+  foreach term $loads {
+    $term disconnect
+    $term connect $output
+  }
+  set dbu [$block getDbUnitsPerMicron]
+  if {![place_near $buffer [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]]} {
+    error "flow: no free site for $name"
+  }
+  $buffer setPlacementStatus PLACED
+  return $buffer
+}
+
+# Hold the root clock gates at their clock ports
+# The gate right behind the pin stays the root of the gated tree, so the
+# legalizer must not move it away from the port corner.
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ni $clock_gates} continue
+  if {[llength [[[$inst findITerm CLK] getNet] getBTerms]] == 0} continue
+  $inst setPlacementStatus FIRM
+  log_step "root clock gate [$inst getName] held at the clock port"
+}
+
+# Buffer each root gate's output beside the gate
+# The tree builder puts the first buffer of a gated tree at the middle of its
+# sinks, so the gate alone would drive the wire across the core. The buffer
+# goes in ahead of the tree, so that the tree builder balances its delay.
+set dbu [$block getDbUnitsPerMicron]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ni $clock_gates || [$inst getPlacementStatus] ne "FIRM"} continue
+  set net [[$inst findITerm GCLK] getNet]
+  set loads [lmap term [$net getITerms] { expr {[$term isOutputSignal] ? [continue] : $term} }]
+  lassign [$inst getLocation] x y
+  add_clock_buffer clock_root_buffer $clock_tree_root $net $loads [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]
+}
+
+# Take the SRAM clock pins off the tree
+# They are hung back on the tree below, at a point that clocks them ahead of
+# their capture registers. Left on, the tree builder balances them with the
+# registers.
+set sram_clocks {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  foreach term [$inst getITerms] {
+    if {![string match {[AB]_CLK} [[$term getMTerm] getName]] || [$term getNet] eq "NULL"} continue
+    dict lappend sram_clocks $inst [list $term [$term getNet]]
+    $term disconnect
+  }
+}
+log_step "[dict size $sram_clocks] SRAMs taken off the tree"
+
+# Build the tree
+clock_tree_synthesis -root_buf $clock_tree_root -buf_list $clock_tree_buffers \
+  -sink_clustering_enable -sink_clustering_size $clock_tree_cluster_size \
+  -distance_between_buffers $clock_tree_buffer_distance \
+  -repair_clock_nets
+set_propagated_clock [all_clocks]
+
+# Split tree nets beyond the fanout limit into groups of nearby loads
+set split 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} continue
+  set driver [driver_of $net]
+  if {$driver eq "" || [[$driver getMaster] getName] ni [concat $clock_buffers $clock_gates]} continue
+  set loads [lmap term [$net getITerms] { expr {[$term isOutputSignal] ? [continue] : $term} }]
+  if {[llength $loads] <= $clock_tree_cluster_size} continue
+  set loads [lsort -integer -index 0 [lmap term $loads { list [lindex [[$term getInst] getLocation] 0] $term }]]
+  set groups [expr {int(ceil([llength $loads] / double($clock_tree_cluster_size)))}]
+  set size [expr {int(ceil([llength $loads] / double($groups)))}]
+  for {set first 0} {$first < [llength $loads]} {incr first $size} {
+    set group [lmap entry [lrange $loads $first [expr {$first + $size - 1}]] { lindex $entry 1 }]
+    set x 0.0
+    set y 0.0
+    foreach term $group {
+      lassign [[$term getInst] getLocation] load_x load_y
+      set x [expr {$x + double($load_x) / $dbu / [llength $group]}]
+      set y [expr {$y + double($load_y) / $dbu / [llength $group]}]
+    }
+    add_clock_buffer clock_split_buffer_$split sg13g2_buf_8 $net $group $x $y
+    incr split
+  }
+  log_step "clock net [$net getName] split into $groups groups of [llength $loads] loads"
+}
+estimate_parasitics -placement
+
+# Hang each SRAM on the tree net whose arrival, plus one buffer, is the advance ahead of its capture registers
+# Only the branch of the SRAM's own clock, down to the next clock gate, is
+# searched, because a gate further down stops the clock when its registers
+# are idle. The buffer's delay is taken from the tree's own buffers, and a
+# net is used only if it keeps the fanout limit with the added buffer.
+sta::worst_slack_cmd max
+set tree_delays {}
+foreach inst [$block getInsts] {
+  if {[string match clkbuf* [$inst getName]]} {
+    lappend tree_delays [expr {[clock_arrival $inst X] - [clock_arrival $inst A]}]
+  }
+}
+if {[llength $tree_delays] == 0} { error "flow: the tree has no buffers named clkbuf*" }
+set buffer_delay [expr {[tcl::mathop::+ {*}$tree_delays] / [llength $tree_delays]}]
+log_step [format "%d tree buffers, %.3f ns each on average" [llength $tree_delays] [expr {$buffer_delay * 1e9}]]
+dict for {inst pins} $sram_clocks {
+  set branch [list [lindex [lindex $pins 0] 1]]
+  for {set i 0} {$i < [llength $branch]} {incr i} {
+    foreach term [[lindex $branch $i] getITerms] {
+      if {[$term isOutputSignal] || [[[$term getInst] getMaster] getName] ni $clock_buffers} continue
+      set output [[[$term getInst] findITerm X] getNet]
+      if {$output ne "NULL"} { lappend branch $output }
+    }
+  }
+  set flops {}
+  foreach term [$inst getITerms] {
+    if {[$term isOutputSignal] && [$term getNet] ne "NULL"} { lappend flops {*}[capture_flops [$term getNet]] }
+  }
+  set flops [lsort -unique $flops]
+  set capture [expr {[tcl::mathop::+ {*}[lmap flop $flops { clock_arrival $flop CLK }]] / [llength $flops]}]
+  set target [expr {$capture - $sram_clock_advance * 1e-9 - $buffer_delay}]
+  set pin_box [[lindex [lindex $pins 0] 0] getBBox]
+  set best ""
+  set best_cost 1e9
+  foreach net $branch {
+    if {[llength [$net getITerms]] >= 8} continue
+    set driver [driver_of $net]
+    if {$driver eq "" || [string match sram_clock_* [$driver getName]]} continue
+    set kind [[$driver getMaster] getName]
+    if {$kind in $clock_buffers} {
+      set arrival [clock_arrival $driver X]
+    } elseif {$kind in $clock_gates} {
+      set arrival [clock_arrival $driver GCLK]
+    } else {
+      continue
+    }
+    lassign [$driver getLocation] x y
+    set distance [expr {(abs($x - [$pin_box xMin]) + abs($y - [$pin_box yMin])) / double([$block getDbUnitsPerMicron])}]
+    set cost [expr {abs($arrival - $target) * 1e9 + $distance / 2000.0}]
+    if {$cost < $best_cost} { set best $net; set best_cost $cost }
+  }
+  if {$best eq ""} { error "flow: no tree net found for [$inst getName]" }
+  set x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2.0 / $dbu}]
+  set y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2.0 / $dbu}]
+  add_clock_buffer "sram_clock_[string map {/ _ . _} [$inst getName]]" $sram_clock_buffer $best \
+    [lmap pin $pins { lindex $pin 0 }] $x $y
+  log_step [format "SRAM %s clocked from %s of %s, capture registers at %.3f ns" [$inst getName] [$best getName] [[driver_of $best] getName] [expr {$capture * 1e9}]]
+}
+
+# Legalize the tree
+detailed_placement
+estimate_parasitics -placement
+
+# Report the SRAM clock advance
+sta::worst_slack_cmd max
+dict for {inst pins} $sram_clocks {
+  set flops {}
+  foreach term [$inst getITerms] {
+    if {[$term isOutputSignal] && [$term getNet] ne "NULL"} { lappend flops {*}[capture_flops [$term getNet]] }
+  }
+  set capture [expr {[tcl::mathop::+ {*}[lmap flop [lsort -unique $flops] { clock_arrival $flop CLK }]] / [llength [lsort -unique $flops]]}]
+  foreach pin $pins {
+    set terminal [[[lindex $pin 0] getMTerm] getName]
+    log_step [format "%s/%s clocked %.3f ns ahead of its capture registers" [$inst getName] $terminal \
+      [expr {($capture - [clock_arrival $inst $terminal]) * 1e9}]]
+  }
+}
+
+# Time the ports from the built tree
+set ::clock_tree_built 1
+read_constraints
+estimate_parasitics -placement
+report_clock_skew
+report_clock_latency
+
+# Repair setup, then hold at both corners
+repair_timing -setup -setup_margin $setup_margin
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+
+report_stage cts
+report_worst_slack -min -digits 3 >> $build/cts.rpt
+log_step "cts worst hold slack [sta::format_time [sta::worst_slack_cmd min] 3] ns"
+check_constraints
+check_macros
+save_stage cts

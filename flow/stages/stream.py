@@ -1,0 +1,74 @@
+# Layout stream and picture
+import os
+import sys
+import klayout.db as db
+import klayout.lay as lay
+
+def_file = os.environ["STREAM_DEF"]
+lef_files = os.environ["STREAM_LEFS"].split()
+gds_files = os.environ["STREAM_GDS"].split()
+top_name = os.environ["STREAM_TOP"]
+output = os.environ["STREAM_OUT"]
+image = os.environ["STREAM_PNG"]
+
+# Read the routed design with the kit's layer map
+# LEF paths are given whole, because klayout reads relative ones from the
+# DEF's folder and then streams without the vias.
+options = db.LoadLayoutOptions()
+config = options.lefdef_config
+config.map_file = os.environ["STREAM_MAP"]
+config.lef_files = lef_files
+config.read_lef_with_def = False
+config.produce_via_geometry = True
+config.produce_pins = True
+config.produce_lef_pins = True
+config.produce_labels = True
+config.produce_lef_labels = True
+config.produce_routing = True
+config.produce_special_routing = True
+config.produce_obstructions = False
+config.produce_blockages = False
+config.produce_cell_outlines = False
+config.produce_placement_blockages = False
+config.produce_regions = False
+config.macro_resolution_mode = 1
+layout = db.Layout()
+layout.read(def_file, options)
+print("stream: read", def_file)
+
+# Replace the cells' abstracts with their layouts
+top = layout.cell(top_name)
+for cell in layout.each_cell():
+    if cell.cell_index() != top.cell_index() and not cell.name.startswith("VIA_"):
+        cell.clear()
+supplied = set()
+for gds in gds_files:
+    layout.read(gds)
+    library = db.Layout()
+    library.read(gds)
+    supplied.update(cell.name for cell in library.each_cell())
+    print("stream: merged", gds)
+
+# Keep the design's own tree and fail on a cell that no GDS file supplies
+# The SRAM libraries hold a few empty cells of their own, which pass.
+result = db.Layout()
+result.dbu = layout.dbu
+result_top = result.create_cell(top_name)
+result_top.copy_tree(layout.cell(top_name))
+empty = [cell.name for cell in result.each_cell() if cell.is_empty() and cell.name not in supplied]
+if empty:
+    print("stream: cells without layout:", " ".join(sorted(empty)))
+    sys.exit(1)
+result.write(output)
+print("stream: wrote", output)
+
+# Draw the routed layout with the kit's layer colours
+view = lay.LayoutView()
+view.load_layout(output, True)
+view.load_layer_props(os.environ["STREAM_LAYERS"])
+view.max_hier()
+view.zoom_fit()
+view.set_config("background-color", "#ffffff")
+view.set_config("grid-visible", "false")
+view.save_image(image, 1600, 1200)
+print("stream: wrote", image)
