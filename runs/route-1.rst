@@ -1,7 +1,7 @@
 First routed partition
 ======================
 
-Flow commit ``d0d5c51`` and later, ``make part-final``. The partition was taken from its stitched
+Flow commit ``6ab4819``, ``make part-final``. The partition was taken from its stitched
 placement through the clock tree, global and detailed routing, filler cells and GDS, and the
 sign-off command ran on the result (``signoff run signoff/regen_part.toml``).
 
