@@ -74,3 +74,14 @@ and DRC figures exist only from the stages that produce them.
      - not run
      - 787,562 (synthesis)
      - :doc:`placement-2`
+   * - route-1
+     - ``6ab4819``
+     - ``regen_part``
+     - sign-off on the routed database
+     - +0.082
+     - 0
+     - +0.036
+     - 0
+     - 0
+     - 204,499 (placed)
+     - :doc:`route-1`

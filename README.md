@@ -14,13 +14,14 @@ partitions around the spine, the symbol buffers at its west end and the tables a
 
 ## Status
 
-The design is **not signed off**. The RTL, the testbench and the flow through detailed placement
-exist for both levels. Clock trees, routing, extraction, GDS and a full sign-off run have not been
-made yet, so every figure after placement is open.
+The design is **not signed off**. The RTL, the testbench and the flow exist for both levels. The
+partition is routed and has GDS, and the sign-off command passes every check on it except
+`electrical` (slew and port buffers) and `record`. The top is placed, and its clock tree, routing
+and sign-off run are still to come.
 
 | Target | Specification | Measured | Source |
 | --- | --- | --- | --- |
-| Core clock | 115.2 MHz (8.6805 ns), setup at 1.08 V, 125 C, 5% OCV, 0.26 ns uncertainty | placed WNS +0.872 ns (`regen_part`), +1.135 ns (`regen_top`), ideal clocks | placement-2 |
+| Core clock | 115.2 MHz (8.6805 ns), setup at 1.08 V, 125 C, 5% OCV, 0.26 ns uncertainty | `regen_part` setup slack +0.082 ns in the sign-off run; `regen_top` placed WNS +1.135 ns with ideal clocks | route-1, placement-2 |
 | Sustained rate | at least 6 chip updates a cycle over 60 streams | 7.80 (122,880 updates in 15,757 cycles), `UPD_QUEUE_DEPTH` 4 | bench `workload`, commit `8a550f8` |
 | Write latency | at most 6 edges from the `upd_` pins | 5, for every update | formal proof, `make prove` |
 | Cells | about 15,000 a partition and 15,000 of the top's own | 10,744 and 40,067 after synthesis, without buffers and ties | placement-2 |
@@ -28,12 +29,12 @@ made yet, so every figure after placement is open.
 | SRAMs | 20 | 20 | synthesis |
 | Partition floorplan | 1.4:1 at 52% starting utilization | 1.400:1 core, 52.0% planned, 54.4% placed | placement-2, `scripts/check_floorplan.tcl` |
 | Channels between partitions | at most 40 um | 20.16 um | placement-2 |
-| Hold | slow and fast corners | not run | |
-| Static IR drop | 3% a rail (1.5% each level) | not run | |
+| Hold | slow and fast corners | `regen_part` +0.036 ns (fast), +0.212 ns (slow); `regen_top` not run | route-1 |
+| Static IR drop | 3% a rail (1.5% each level) | `regen_part` 0.10%; `regen_top` not run | route-1 |
 | Idle power | at most 15% of full load | not run | |
 | Layer RC | within 5% of extraction | not run | |
-| Stage margins | within 0.3 ns of sign-off, never above | not run | |
-| DRC, LVS | clean | not run | |
+| Stage margins | within 0.3 ns of sign-off, never above | `regen_part` global route +0.194 ns against +0.082 ns, 0.11 ns above (missed); `regen_top` not run | route-1 |
+| DRC, LVS | clean | `regen_part` clean; `regen_top` not run | route-1 |
 
 The figures come from the runs named in the last column, recorded in `runs/`. The cell counts are
 above the first estimate, and the plan's sizes section gives the cause and the corrected figures.
@@ -52,8 +53,10 @@ make ci
 
 It runs the sign-off command's lock, design, bench, coverage and mutation checks on both levels, the
 four-state reset check, the partition flow through placement with the floorplan check, and the
-sign-off command's early constraint checks on both levels. `make part top` builds both levels
-through placement. Results go to `build/`.
+sign-off command's early constraint checks on both levels, the partition's scan shift simulation
+and the formal proof of the partition's write latency. `make part top` builds both levels through
+placement, `make part-final` takes the partition on to GDS, and `make scan-sim` shifts through
+every scan chain of both placed levels. Results go to `build/`.
 
 | Folder | Contents |
 | --- | --- |
