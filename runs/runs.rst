@@ -85,3 +85,14 @@ and DRC figures exist only from the stages that produce them.
      - 0
      - 204,499 (placed)
      - :doc:`route-1`
+   * - route-2
+     - ``6ab4819`` with a trial change, reverted
+     - ``regen_part``
+     - sign-off on the routed database
+     - +0.023
+     - 0
+     - +0.045
+     - 0
+     - 0
+     -
+     - :doc:`route-2`
