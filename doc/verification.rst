@@ -267,8 +267,9 @@ of the top are held low by the same reset, so the flip-flop is low from that edg
 
 The last two rest on the rule that the top sends no drain start while a drain runs or in the
 cycle of ``ctl_drain_done``. A SymbiYosys proof (``abc pdr``) of ``regen_part_drain`` against
-each mutant, with starts limited by that rule, shows equal outputs in every cycle. Without the
-rule it finds a difference in both.
+each mutant, with starts limited by that rule, showed equal outputs in every cycle, and without
+the rule it found a difference in both. That harness was run once outside the repository and is
+not kept, so this checkout cannot repeat the proof.
 
 Readings of the specification
 -----------------------------
