@@ -172,9 +172,11 @@ proc check_supplies {} {
 # Each round of antenna repair reroutes only the nets that the new diodes
 # touch.
 proc route_with_antennas {name} {
-  detailed_route -output_drc $::build/${name}_drc.rpt -droute_end_iter 64 -verbose 1
-  for {set round 0} {$round < 3 && [check_antennas -report_file $::build/${name}_antennas.rpt] > 0} {incr round} {
+  if {![info exists ::route_end_iter]} { set ::route_end_iter 64 }
+  if {![info exists ::antenna_rounds]} { set ::antenna_rounds 3 }
+  detailed_route -output_drc $::build/${name}_drc.rpt -droute_end_iter $::route_end_iter -verbose 1
+  for {set round 0} {$round < $::antenna_rounds && [check_antennas -report_file $::build/${name}_antennas.rpt] > 0} {incr round} {
     repair_antennas [lindex $::antenna_cell 0] -ratio_margin 10
-    detailed_route -output_drc $::build/${name}_drc.rpt -droute_end_iter 64 -verbose 1
+    detailed_route -output_drc $::build/${name}_drc.rpt -droute_end_iter $::route_end_iter -verbose 1
   }
 }

@@ -18,6 +18,12 @@ set partition_gap 20.16
 # layers at the mouth of a 60 um channel.
 set channel_height 100.0
 set signal_layers {Metal2 TopMetal1}
+# Stop the detailed router after 14 iterations, with one antenna round
+# In route-5 the first 14 took the top from 37,670 violations to 45 in 45
+# minutes, and the other 50 spent 1.9 hours on one spot over the path table
+# and still left 11. Each antenna round reruns the router on that spot.
+set route_end_iter 14
+set antenna_rounds 1
 set pin_layers {Metal4 Metal3}
 
 # Placement
