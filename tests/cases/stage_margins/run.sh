@@ -16,8 +16,8 @@ mkdir -p "$scratch/unconstrained/regen_part"
 ln -s "$folder/regen_part/placed.rpt" "$folder/regen_part/cts.rpt" "$folder/regen_part/final.odb" "$scratch/unconstrained/regen_part/"
 cp $cases/grt_unconstrained.rpt "$scratch/unconstrained/regen_part/grt.rpt"
 
-expect_failure zero_margins "FAIL, reads above sign-off" \
-  scripts/stage_margins.py regen_part "$report" --build "$folder" --settings $cases/margins_zero.toml
+expect_failure negative_margins "FAIL, reads above sign-off" \
+  scripts/stage_margins.py regen_part "$report" --build "$folder" --settings $cases/margins_negative.toml
 expect_failure other_layout "was run on another regen_part/final.odb" \
   scripts/stage_margins.py regen_part $cases/other_layout.json --build "$folder"
 expect_failure no_setup_figure "has no figure setup_slack_ns" \
