@@ -162,3 +162,25 @@ and DRC figures exist only from the stages that produce them.
      - not run
      - -
      - :doc:`route-5`
+   * - route-6 (trial)
+     - ``cebec96``
+     - ``regen_top``
+     - global route with TopMetal1 at 0.5 over the SRAMs
+     - not run
+     - not run
+     - not run
+     - congestion in 12 cells
+     - not run
+     -
+     - :doc:`route-6`
+   * - route-6
+     - ``cebec96``
+     - ``regen_top``
+     - sign-off, no ECO round
+     - -0.589
+     - -1.478
+     - -0.024 (fast)
+     - none
+     - 95 router markers, 14 shorts at sign-off
+     -
+     - :doc:`route-6`

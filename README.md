@@ -11,19 +11,25 @@ with four placed copies of one hardened partition (`regen_part`) that hold the c
 
 The design is **not signed off**. The RTL is frozen (see below). The partition is routed, has
 GDS, and passes 27 of the sign-off command's checks; `electrical` (13 SRAM input pins over their
-slew limit) and `record` are open. The top is placed, its clock tree is built, and it is routed
-globally with no overflow; its detailed routing, GDS and sign-off run had not ended when these
-figures were written. The figures below come from commit `afd7fb2` unless the source says
-otherwise.
+slew limit) and `record` are open (route-5, commit `afd7fb2`). The top has GDS and a sign-off run
+in both modes (route-6, commit `cebec96`, stages run outside make): its detailed route was stopped
+at 14 iterations and left shorts over the path table SRAM, it had no ECO round, and slack,
+electrical, clocks, routing, DRC, LVS, RTL, antenna and macro items are open. Each figure below
+names its run.
 
 ![regen_part after routing](runs/route-5-regen_part.png)
 
 The picture is the routed partition of run route-5: the four SRAMs in two facing pairs on the
 west, their channels, and the logic toward the port corner at the bottom right.
 
+![regen_top after routing](runs/route-6-regen_top.png)
+
+The routed top of run route-6: the four partitions, the spine between them with the symbol
+buffers on the west and the context and path tables on the east, and the top's logic between.
+
 | Target | Specification | Measured | Source |
 | --- | --- | --- | --- |
-| Core clock | 115.2 MHz (8.6805 ns), setup at 1.08 V, 125 C, 5% OCV, 0.26 ns uncertainty | `regen_part` setup slack +0.222 ns in the sign-off run; `regen_top` +0.129 ns on the global-route estimate | route-5 |
+| Core clock | 115.2 MHz (8.6805 ns), setup at 1.08 V, 125 C, 5% OCV, 0.26 ns uncertainty | `regen_part` setup slack +0.222 ns in the sign-off run; `regen_top` -0.589 ns in its sign-off run (5 endpoints, no ECO round) | route-5, route-6 |
 | Sustained rate | at least 6 chip updates a cycle over 60 streams | 7.80 (122,880 updates in 15,757 cycles), `UPD_QUEUE_DEPTH` 4 | bench `workload`, commit `8a550f8` |
 | Write latency | at most 6 edges from the `upd_` pins | 5, for every update | formal proof, `make prove` |
 | Cells | about 15,000 a partition and 15,000 of the top's own | 10,995 in the partition (the sign-off count) and 40,067 at the top without buffers and ties, after synthesis | route-5, placement-2 |
@@ -31,14 +37,14 @@ west, their channels, and the logic toward the port corner at the bottom right.
 | SRAMs | 20 | 20 | synthesis |
 | Partition floorplan | 1.4:1 at 52% starting utilization | 1.400:1 core, 52.0% planned, 55.97% routed | route-5, `scripts/check_floorplan.tcl` |
 | Channels between partitions | at most 40 um | 20.16 um | placement-2 |
-| Hold | slow and fast corners | `regen_part` +0.033 ns; `regen_top` +0.014 ns on the estimate | route-5 |
-| Electrical | Liberty and SDC slew, capacitance and fanout limits | `regen_part` 13 slew misses, worst 1.001 ns against 0.595 ns; `regen_top` not run | route-5 |
-| Static IR drop | 3% a rail (1.5% each level) | `regen_part` 0.10%; `regen_top` not run | route-5 |
-| Flat timing | every mode and corner | `regen_part` passes (setup +0.206 ns, hold +0.035 ns); across the hierarchy not run | route-5, `scripts/flat_timing.sh` |
-| Idle power | at most 15% of full load | 5.01% on the synthesized netlists without parasitics | `scripts/idle_power.sh synth` |
+| Hold | slow and fast corners | `regen_part` +0.033 ns; `regen_top` -0.024 ns at the fast corner (4 endpoints) | route-5, route-6 |
+| Electrical | Liberty and SDC slew, capacitance and fanout limits | `regen_part` 13 slew misses, worst 1.001 ns against 0.595 ns; `regen_top` 125 slew misses at the slow corner, worst 1.245 ns against 1 ns | route-5, route-6 |
+| Static IR drop | 3% a rail (1.5% each level) | `regen_part` 0.10%; `regen_top` passes (average 1.78 mV, static, typical corner) | route-5, route-6 |
+| Flat timing | every mode and corner | `regen_part` passes (setup +0.206 ns, hold +0.035 ns); across the hierarchy fails (setup -0.242 ns, hold -0.077 ns at the slow corner), nominal parasitics at every corner | route-5, route-6, `scripts/flat_timing.sh` |
+| Idle power | at most 15% of full load | 8.55% on the final netlists with their parasitics (5.01% on the synthesized ones) | route-6 top and route-5 partition, `scripts/idle_power.sh final` |
 | Layer RC | within 5% of extraction | `regen_part` Metal3 capacitance 8.6% over (missed), other layers within 4% | route-3 database, `scripts/layer_rc.sh` |
 | Stage margins | within 0.3 ns of sign-off, never above | `regen_part` passes (gaps 0.154, 0.206 and 0.168 ns); `regen_top` not run | route-5, `scripts/stage_margins.py` |
-| DRC, LVS | clean | `regen_part` clean; `regen_top` not run | route-5 |
+| DRC, LVS | clean | `regen_part` clean; `regen_top` LVS open (2 shorts), DRC 3 Metal5 spacing markers, 95 router markers | route-5, route-6 |
 
 The figures come from the runs named in the last column, recorded in `runs/`. The top's route-5
 figures come from its stage scripts run one after another outside make, with the flow of the
