@@ -79,6 +79,14 @@ their nominal parasitics fails: func setup -0.242 ns at the slow corner; hold -0
 slow corner (``u_issuer/u_drain`` to ``u_ctrl/u_sequencer``, clock arrivals 3.91 ns against
 5.20 ns), -0.0014 ns at the typical corner and -0.0235 ns at the fast corner.
 
+Layer RC and stage margins
+--------------------------
+
+``scripts/layer_rc.sh regen_top build`` fails: Metal2 capacitance extracts 14.9% and Metal3
+6.9% above the flow's values; Metal4 and Metal5 are within 2%. ``scripts/stage_margins.py
+regen_top`` fails: placement, tree and global route (+0.083, +0.225 and +0.129 ns after margins)
+all read above the sign-off figure of -0.589 ns.
+
 Next
 ----
 

@@ -42,8 +42,8 @@ buffers on the west and the context and path tables on the east, and the top's l
 | Static IR drop | 3% a rail (1.5% each level) | `regen_part` 0.10%; `regen_top` passes (average 1.78 mV, static, typical corner) | route-5, route-6 |
 | Flat timing | every mode and corner | `regen_part` passes (setup +0.206 ns, hold +0.035 ns); across the hierarchy fails (setup -0.242 ns, hold -0.077 ns at the slow corner), nominal parasitics at every corner | route-5, route-6, `scripts/flat_timing.sh` |
 | Idle power | at most 15% of full load | 8.55% on the final netlists with their parasitics (5.01% on the synthesized ones) | route-6 top and route-5 partition, `scripts/idle_power.sh final` |
-| Layer RC | within 5% of extraction | `regen_part` Metal3 capacitance 8.6% over (missed), other layers within 4% | route-3 database, `scripts/layer_rc.sh` |
-| Stage margins | within 0.3 ns of sign-off, never above | `regen_part` passes (gaps 0.154, 0.206 and 0.168 ns); `regen_top` not run | route-5, `scripts/stage_margins.py` |
+| Layer RC | within 5% of extraction | `regen_part` Metal3 capacitance 8.6% over (missed), other layers within 4%; `regen_top` Metal2 14.9% and Metal3 6.9% over (missed) | route-5, route-6, `scripts/layer_rc.sh` |
+| Stage margins | within 0.3 ns of sign-off, never above | `regen_part` passes (gaps 0.154, 0.206 and 0.168 ns); `regen_top` fails, every stage above its sign-off -0.589 ns | route-5, route-6, `scripts/stage_margins.py` |
 | DRC, LVS | clean | `regen_part` clean; `regen_top` LVS open (2 shorts), DRC 3 Metal5 spacing markers, 95 router markers | route-5, route-6 |
 
 The figures come from the runs named in the last column, recorded in `runs/`. The top's route-5
