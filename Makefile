@@ -20,7 +20,7 @@ KIT := $(addprefix flow/kit/,cells.tcl clock_cells.tcl rc.tcl tracks.tcl)
 LIBRARY := flow/lib/flow.tcl flow/lib/kit.tcl flow/lib/place.tcl
 PART := $(BUILD)/regen_part
 TOP := $(BUILD)/regen_top
-PART_VIEWS := $(PART)/early/regen_part.lef $(PART)/early/regen_part_slow.lib $(PART)/early/regen_part_fast.lib
+PART_VIEWS := $(PART)/regen_part.lef $(PART)/early/regen_part_slow.lib $(PART)/early/regen_part_fast.lib
 
 all: part top
 
@@ -120,13 +120,22 @@ $(eval $(call level,regen_top,$(TOP_RTL),$(TOP_SDC),$(PART_VIEWS)))
 define views
 $(2)/abstract.stamp: $(PART)/$(3) flow/stages/abstract.tcl flow/regen_part/setup.tcl $(LIBRARY) $(KIT) FORCE
 	$$(call stamp,$(dir $(PART_SDC))*.sdc)
-$(2)/regen_part.lef: $(2)/abstract.stamp
-	$$(call openroad,regen_part,abstract,$(PART_SDC),_$(1)_lef)
 $(2)/regen_part_views.sdc: $(2)/abstract.stamp
 	$$(call openroad,regen_part,abstract,$(PART_SDC),_$(1)_sdc)
 $(2)/regen_part_%.lib: $(2)/regen_part_views.sdc
 	$$(call openroad,regen_part,abstract,$(2)/regen_part_views.sdc,_$(1)_$$*)
 endef
+
+# The physical view comes from the power grid's database, so that it is the
+# same at every stage of the top; the early set holds a copy for the early
+# sign-off run, which reads its views from one folder.
+$(PART)/lef.stamp: $(PART)/pdn.odb flow/stages/abstract.tcl flow/regen_part/setup.tcl $(LIBRARY) $(KIT) FORCE
+	$(call stamp)
+$(PART)/regen_part.lef: $(PART)/lef.stamp
+	$(call openroad,regen_part,abstract,$(PART_SDC),_lef)
+$(PART)/early/regen_part.lef: $(PART)/regen_part.lef
+	@mkdir -p $(@D)
+	cp $< $@
 
 $(PART)/regen_part_slow.latency: $(PART)/regen_part_slow.lib
 
@@ -192,7 +201,7 @@ part-scan: $(PART)/scan.odb
 part-pdn: $(PART)/pdn.odb
 part-gpl: $(PART)/global_place.odb
 part-place: $(PART)/placed_timing.rpt
-part-abstract: $(PART_VIEWS) $(PART)/early/regen_part_typ.lib
+part-abstract: $(PART_VIEWS) $(PART)/early/regen_part_typ.lib $(PART)/early/regen_part.lef
 part: part-place part-abstract
 
 top-synth: $(TOP)/synth.v
@@ -243,6 +252,7 @@ signoff: all-final
 .PHONY: prove
 prove:
 	scripts/prove_latency.sh
+	scripts/prove_drain_mutants.sh
 
 # Continuous integration
 # The stages stop on a constraint that matches nothing, an unconstrained
@@ -261,7 +271,7 @@ ci-xcheck:
 ci-floorplan: $(PART)/placed.odb
 	FLOW_LEVEL=regen_part CHECK_ODB=$(PART)/placed.odb openroad -no_init -no_splash -exit scripts/check_floorplan.tcl
 
-ci-early: $(PART)/placed.odb $(PART)/early/regen_part_typ.lib $(TOP)/synth.v
+ci-early: $(PART)/placed.odb $(PART)/early/regen_part_typ.lib $(PART)/early/regen_part.lef $(TOP)/synth.v
 	signoff run signoff/regen_part.toml --early $(PART)/placed.odb --out $(CI)/regen_part.early
 	signoff run signoff/regen_top.toml --early $(TOP)/synth.v -D part_views=$(PART)/early --out $(CI)/regen_top.early
 

@@ -307,18 +307,24 @@ Top. ``u_part0`` (R0) and ``u_part1`` (MY) are above the spine, and ``u_part2`` 
 ``u_part3`` (R180) below it, so all four port corners meet at the centre. The plain channels
 between the partitions are at most 40 um. The spine is about 560 um high. Its west end holds the
 symbol buffers as a facing pair beside the control logic and the west pins. Its east end holds
-the context and path tables as a facing pair and the drain merge beside the east pins. Between
-them are the lanes, the issuer and the crossbar queues, each queue at its partition's port corner.
+the context and path tables as a facing pair and the drain merge beside the east pins. Each pair
+stands against the spine's upper and lower edges, two rows clear of the partitions, so that
+both pin rows face the channel between the macros and the logic of a pair is placed on its pin
+side only. A placement blockage covers the two rows between each macro and the partition beside
+it. With the pairs in the middle of the spine (route-6), ``u_ctrl`` cells were placed beyond the
+path table as well as in its channel, their nets crossed the macro on TopMetal1, and the router
+never cleared the spot. Between the pairs are the lanes, the issuer and the crossbar queues.
 The die is then about 3.1 by 2.8 mm. With the synthesized top the spine is 786.24 um high at a
 utilization of 55% of its own area, and the die is 2,948.16 by 2,910.60 um. The channel between
-the left and right partitions is 20.16 um.
+the left and right partitions is 20.16 um, and the channels of the symbol buffers and the tables
+are 400 um and 544 um high.
 
 Pins. Control, symbols, strobe, clocks, resets and test pins are on the west edge, and the
-canceller stream is on the east edge. On each edge the pins stand beside the spine above and
-below the macro pair, because the macros are 784 um wide and wires from pins in front of them
-overflowed the die margin on the way round. The AXI port, clocks and resets are above the symbol
-buffers, and the symbols, strobe and test pins below them. Each macro pair has a 100 um channel
-for its pins. A partition's ports are on its edge facing the spine, at the port corner.
+canceller stream is on the east edge. On each edge the pins face the channel of the macro pair,
+because the macros are 784 um wide and wires from pins in front of them overflowed the die
+margin on the way round. The AXI port, clocks and resets take the upper half of the west
+channel, and the symbols, strobe and test pins the lower half. A partition's ports are on its
+edge facing the spine, at the port corner.
 
 Layers and power. Partition signals use Metal1 to Metal5. The partition grid has Metal1 rails,
 Metal5 straps that cross the macros' Metal4 supply pins, and TopMetal1 straps that are its supply

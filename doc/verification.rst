@@ -265,11 +265,51 @@ of the top are held low by the same reset, so the flip-flop is low from that edg
      - The address wraps to 0 at the 512th read of every drain and a reset clears it, so it is
        already 0 at every start. The top never starts a drain while one runs.
 
-The last two rest on the rule that the top sends no drain start while a drain runs or in the
-cycle of ``ctl_drain_done``. A SymbiYosys proof (``abc pdr``) of ``regen_part_drain`` against
-each mutant, with starts limited by that rule, showed equal outputs in every cycle, and without
-the rule it found a difference in both. That harness was run once outside the repository and is
-not kept, so this checkout cannot repeat the proof.
+The last two rest on the rule that the top sends no drain start while a drain runs or in the cycle
+of ``ctl_drain_done``. The drain sees the start one edge later, so the rule implies a weaker one at
+the drain's own ports, no ``start`` while ``running`` or ``done`` is high. ``make prove`` checks
+both mutants with ``scripts/prove_drain_mutants.sh``, which runs SymbiYosys with ``abc pdr`` on the
+miter ``tests/formal/regen_part_drain_miter.sv``. The miter places ``regen_part_drain`` beside a
+mutated copy with the same inputs, holds the reset in the first cycle, assumes the weaker rule and
+asserts that all eight outputs are equal in every cycle. The script writes each mutated copy from
+``rtl/regen_part_drain.sv`` at run time by a text edit that must match exactly once. It also runs a
+mutant that must give a counterexample, and both survivors with the start rule removed. Any other
+verdict, a time-out (600 s a proof, set by ``PROVE_DRAIN_LIMIT``) or a missing tool fails the
+script. The whole run takes about 2.5 minutes on one thread. The times below are from one run, and
+an earlier run took 16 s and 175 s for the two slowest proofs.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 12 34 10
+
+   * - Mutant
+     - Start rule
+     - Result
+     - Time
+   * - ``zero_done`` of the drain stuck at 1
+     - assumed
+     - outputs equal, proved
+     - 4 s
+   * - drain ``address`` not cleared by ``start``
+     - assumed
+     - outputs equal, proved
+     - 7 s
+   * - drain ``address`` not incremented
+     - assumed
+     - ``address`` differs at step 3
+     - 2 s
+   * - drain ``address`` not cleared by ``start``
+     - removed
+     - ``address`` differs at step 4
+     - 2 s
+   * - ``zero_done`` of the drain stuck at 1
+     - removed
+     - ``done`` and ``running`` differ at step 1,541
+     - 137 s
+
+Without the rule a start during a drain keeps the old address in the mutant. A start that comes
+while the last word of the running drain still waits on ``drn_`` clears ``zero_done``, and when
+that word is taken the mutant ends the new drain at once.
 
 Readings of the specification
 -----------------------------

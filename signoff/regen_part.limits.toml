@@ -25,3 +25,10 @@ name = "*"
 modes = ["shift"]
 period_ns = 40.0
 uncertainty_ns = [0.05, 0.26]
+
+# outline at RTL freeze: 1.4:1 core at 52% starting utilization of the
+# synthesized cells and the four chip buffer macros, with the pin margin
+[[goal]]
+figure = "die_area_um2"
+min = 1485000
+max = 1516000

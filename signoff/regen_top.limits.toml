@@ -70,3 +70,8 @@ output_ns = [0.0, 3.9]
 figure = "sustained_chip_updates_per_cycle"
 value = "bench_workload_chip_updates / bench_workload_cycles"
 min = 6.0
+
+# outline at RTL freeze: four partitions, two channels and the spine
+[[goal]]
+figure = "die_area_um2"
+max = 8750000

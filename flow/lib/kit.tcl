@@ -38,8 +38,10 @@ proc block_folder {block} {
   error "flow: unknown block views $::block_views"
 }
 
+# The physical view comes from the block's power grid and is the same in
+# both sets.
 proc block_lef {block} {
-  return [block_folder $block]/$block.lef
+  return $::env(FLOW_BLOCKS)/$block/$block.lef
 }
 
 proc block_liberty {block corner} {

@@ -210,3 +210,44 @@ proc repair_design_rules {{slew_margin 0}} {
   }
   log_step "design rules repaired, with [expr {[llength $held] / 2}] held inputs buffered"
 }
+
+# Drive each SRAM input from a buffer in the row at its pin
+# A net that runs from logic far from the macro into its pin row reaches
+# the pin through the crowded pin area with a slow edge, and a repair on
+# the routed database sizes its driver only after the detour is made. A
+# buffer at the pin leaves a short wire inside the pin row, and the long
+# wire ends at a cell input, whose limit is higher. Constant inputs and
+# clocks are left alone, as are pins whose driver already stands within
+# the distance given, in microns.
+proc buffer_macro_inputs {masters buffer distance} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set master [[ord::get_db] findMaster $buffer]
+  if {$master eq "NULL"} { error "flow: no cell $buffer" }
+  set count 0
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ni $masters} continue
+    foreach term [$inst getITerms] {
+      set net [$term getNet]
+      if {$net eq "NULL" || ![$term isInputSignal] || [$net getSigType] ne "SIGNAL"} continue
+      set driver [driver_of $net]
+      if {$driver eq "" || [[$driver getMaster] getName] in [list [lindex $::tie_high 0] [lindex $::tie_low 0]]} continue
+      set box [$term getBBox]
+      set x [expr {([$box xMin] + [$box xMax]) / 2}]
+      set y [expr {([$box yMin] + [$box yMax]) / 2}]
+      lassign [$driver getLocation] dx dy
+      if {abs($dx - $x) + abs($dy - $y) <= $distance * $dbu} continue
+      set name "macro_input_buffer_$count"
+      set cell [odb::dbInst_create $block $master $name]
+      set output [odb::dbNet_create $block ${name}_out]
+      [$cell findITerm A] connect $net
+      [$cell findITerm X] connect $output
+      $term disconnect
+      $term connect $output
+      if {![place_near $cell $x $y]} { error "flow: no free site for $name" }
+      $cell setPlacementStatus PLACED
+      incr count
+    }
+  }
+  log_step "$count macro inputs driven from buffers at their pins"
+}

@@ -27,3 +27,10 @@ set clock_tree_options {}
 
 # Balance no pair of clocks, as the partition has one
 set balanced_clocks {}
+
+# Drive each SRAM input from a buffer at its pin
+# In route-5, 13 address and data pins broke their 0.595 ns slew limit at
+# sign-off (worst A_ADDR[7] at 1.001 ns), on nets whose drivers stood in the
+# channel's middle and whose routes entered the pin rows from afar.
+set macro_input_buffer sg13g2_buf_4
+set macro_input_distance 20

@@ -36,3 +36,9 @@ set clock_tree_options {}
 
 # Balance the mean latencies of the two related clocks
 set balanced_clocks {{clk axi_clk}}
+
+# Start each root gate's tree at the middle of its registers
+# With the gates at the west clock pins, the gated trees' trunks crossed the
+# 2.9 mm spine after the gate and the registers were clocked 4.65 to 4.78 ns
+# after the pin at the slow corner.
+set root_gates_at_sinks 1

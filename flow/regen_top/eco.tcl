@@ -12,9 +12,7 @@ set eco_hold_margin 0.03
 # Sign-off times the slow corner with the rules' maximum RC.
 set eco_setup_margin 0.1
 
-# No repair round
-# A round reroutes its nets with the detailed router, which spends its
-# iterations on the spot over the path table (see setup.tcl). Global route
-# left +0.129 ns, hold +0.014 ns and two slew or capacitance misses on the
-# estimate, so the round is left out until that spot routes clean.
-set eco_rounds 0
+# Repair in one round
+# Global route's estimate leaves out coupling on the long spine buses, and
+# route-6 read -0.589 ns at sign-off against +0.129 ns at global route.
+set eco_rounds 1

@@ -72,16 +72,26 @@ foreach {name x y orientation} [list \
 
 # Set a facing pair of macros at each end of the spine
 # The symbol buffers sit at the west end beside the control logic, and the
-# context and path tables at the east end. In each pair the lower macro is
-# mirrored so that both pin rows face the channel between them.
+# context and path tables at the east end. Each pair stands against the
+# spine's edges with its pin rows facing the channel between them, so the
+# logic of a pair is placed on its pin side only. With the pair in the
+# middle of the spine, logic placed beyond the macros was wired across them
+# to their pins, and the routes over the path table never converged. A
+# blockage keeps cells out of the gap between each macro and the
+# partition beside it, which holds the macros' Metal5 straps.
+set edge_gap [expr {2 * $row_height}]
 proc place_pair {names x} {
-  global spine_bottom spine_height channel_height
-  set height [microns [[[[ord::get_db_block] findInst [lindex $names 0]] getMaster] getHeight]]
-  set pair_height [expr {2 * [rows_up $height] + $channel_height}]
-  set lower [expr {$spine_bottom + [rows_up [expr {($spine_height - $pair_height) / 2}]]}]
+  global spine_bottom spine_top edge_gap block dbu
+  set height [microns [[[$block findInst [lindex $names 0]] getMaster] getHeight]]
+  set width [microns [[[$block findInst [lindex $names 0]] getMaster] getWidth]]
+  set lower [expr {$spine_bottom + $edge_gap}]
+  set upper [expr {$spine_top - $edge_gap - [rows_up $height]}]
   place_macro -macro_name [lindex $names 0] -location [list $x $lower] -orientation MX -exact
-  place_macro -macro_name [lindex $names 1] \
-    -location [list $x [expr {$lower + [rows_up $height] + $channel_height}]] -orientation R0 -exact
+  place_macro -macro_name [lindex $names 1] -location [list $x $upper] -orientation R0 -exact
+  foreach {bottom top} [list $spine_bottom $lower [expr {$upper + [rows_up $height]}] $spine_top] {
+    odb::dbBlockage_create $block [expr {round($x * $dbu)}] [expr {round($bottom * $dbu)}] \
+      [expr {round(($x + $width) * $dbu)}] [expr {round($top * $dbu)}]
+  }
 }
 set symbol_buffers [lsort [lmap inst [dict get $srams RM_IHPSG13_1P_512x64_c2_bm_bist] { $inst getName }]]
 set tables [lsort [lmap inst [dict get $srams RM_IHPSG13_1P_256x64_c2_bm_bist] { $inst getName }]]
@@ -94,14 +104,14 @@ place_pair $tables [expr {$site_width * floor(($core_right - $table_width) / $si
 cut_rows -halo_width_x [expr {[sites_up $partition_gap] / 2}] -halo_width_y 1.0
 
 # Put control, symbols, strobe, clocks, resets and test pins on the west edge and the canceller on the east
-# The pins stay clear of the edge that each macro pair covers, because the
+# The pins face the channels between the macros of each pair, because the
 # wires of pins in front of the 784 um wide macros overflowed the die margin
-# on the way round them. The AXI port, clocks and resets sit above the
-# symbol buffers, and the symbols, strobe and test pins below them.
-proc pair_span {names} {
+# on the way round them. The AXI port, clocks and resets take the upper half
+# of the west channel, and the symbols, strobe and test pins the lower half.
+proc pair_channel {names} {
   set boxes [lmap name $names { [[ord::get_db_block] findInst $name] getBBox }]
-  return [list [microns [tcl::mathfunc::min {*}[lmap box $boxes { $box yMin }]]] \
-    [microns [tcl::mathfunc::max {*}[lmap box $boxes { $box yMax }]]]]
+  return [list [microns [tcl::mathfunc::min {*}[lmap box $boxes { $box yMax }]]] \
+    [microns [tcl::mathfunc::max {*}[lmap box $boxes { $box yMin }]]]]
 }
 proc pin_names {patterns} {
   set names {}
@@ -114,8 +124,8 @@ proc pin_names {patterns} {
   }
   return $names
 }
-lassign [pair_span $symbol_buffers] symbols_bottom symbols_top
-lassign [pair_span $tables] tables_bottom tables_top
+lassign [pair_channel $symbol_buffers] symbols_bottom symbols_top
+lassign [pair_channel $tables] tables_bottom tables_top
 set upper_west [pin_names {s_axi_* irq clk axi_clk rst_n axi_rst_n}]
 set lower_west [pin_names {sym_* win_strobe scan_* test_mode}]
 set east [pin_names {cnc_*}]
@@ -123,7 +133,8 @@ set placed [concat $upper_west $lower_west $east]
 foreach term [$block getBTerms] {
   if {[$term getSigType] ni {POWER GROUND} && [$term getName] ni $placed} { error "flow: pin [$term getName] has no edge" }
 }
-set_io_pin_constraint -pin_names $upper_west -region left:[expr {$symbols_top + 10}]-[expr {$spine_top - 10}]
-set_io_pin_constraint -pin_names $lower_west -region left:[expr {$spine_bottom + 10}]-[expr {$symbols_bottom - 10}]
-set_io_pin_constraint -pin_names $east -region right:[expr {$tables_top + 10}]-[expr {$spine_top - 10}]
+set symbols_middle [expr {($symbols_bottom + $symbols_top) / 2}]
+set_io_pin_constraint -pin_names $upper_west -region left:[expr {$symbols_middle + 5}]-[expr {$symbols_top - 10}]
+set_io_pin_constraint -pin_names $lower_west -region left:[expr {$symbols_bottom + 10}]-[expr {$symbols_middle - 5}]
+set_io_pin_constraint -pin_names $east -region right:[expr {$tables_bottom + 10}]-[expr {$tables_top - 10}]
 place_pins -hor_layers [lindex $pin_layers 1] -ver_layers [lindex $pin_layers 0] -min_distance 2 -min_distance_in_tracks

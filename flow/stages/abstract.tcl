@@ -1,25 +1,49 @@
 # Abstract views
-# FLOW_CORNER names the set and the view, such as _early_lef or _final_slow.
-# The early set comes from the placed database and serves the top's
-# placement; the final set comes from the routed database with its extracted
-# parasitics and is the hand-off.
+# FLOW_CORNER names the set and the view, such as _early_slow or _final_slow,
+# or _lef for the physical view. The early set of timing views comes from
+# the placed database and serves the top's placement; the final set comes
+# from the routed database with its extracted parasitics and serves the
+# top's clock tree, routing and sign-off, and the hand-off.
 source flow/lib/flow.tcl
 lassign [split [string trimleft $::env(FLOW_CORNER) _] _] views view
+
+# Write the physical view from the power grid's database
+# The outline, the pins and the grid are fixed from the floorplan on, and
+# the obstructions cover every layer that the grid occupies, Metal1 to
+# TopMetal1, over the whole outline, since the partition's signals route on
+# Metal2 to Metal5. The top therefore reads one LEF at every stage, and its
+# placement can start before the partition is routed.
+if {$views eq "lef"} {
+  read_db $build/pdn.odb
+  write_abstract_lef -bloat_occupied_layers $build/$design.tmp.lef
+  set file [open $build/$design.tmp.lef]
+  set text [read $file]
+  close $file
+  # Widen the obstructions of Metal1 to Metal5 to the whole outline
+  # The grid's shapes end at the core, but the partition's routes may use
+  # the margin between the core and the outline.
+  if {![regexp {SIZE ([0-9.]+) BY ([0-9.]+) ;} $text -> width height]} { error "flow: the abstract has no size" }
+  set start [string first "\n  OBS\n" $text]
+  set end [string first "\n  END\nEND $design" $text]
+  if {$start < 0 || $end < $start} { error "flow: the abstract has no obstructions" }
+  set obstructions [string range $text $start $end]
+  set layers [lsort -unique [regexp -all -inline {LAYER Metal[1-5] ;} $obstructions]]
+  if {[llength $layers] != 5} { error "flow: the grid occupies [llength $layers] of the layers Metal1 to Metal5" }
+  set widened [regsub -all {(LAYER Metal[1-5] ;\n\s+RECT) +[0-9.]+ +[0-9.]+ +[0-9.]+ +[0-9.]+ ;} $obstructions "\\1  0 0 $width $height ;"]
+  if {[regexp -all "RECT  0 0 $width $height ;" $widened] != 5} { error "flow: unexpected obstructions in the abstract" }
+  set file [open $build/$design.tmp.lef w]
+  puts -nonewline $file [string replace $text $start $end $widened]
+  close $file
+  file rename -force $build/$design.tmp.lef $build/$design.lef
+  log_step "wrote $design.lef"
+  exit
+}
 switch -- $views {
   early { set stage placed; set folder $build/early }
   final { set stage final; set folder $build; set ::clock_tree_built 1 }
   default { error "flow: unknown view set '$views'" }
 }
 file mkdir $folder
-
-# Write the physical view
-if {$view eq "lef"} {
-  read_db $build/$stage.odb
-  write_abstract_lef -bloat_occupied_layers $folder/$design.tmp.lef
-  file rename -force $folder/$design.tmp.lef $folder/$design.lef
-  log_step "wrote $views $design.lef"
-  exit
-}
 
 # Read the routed block's parasitics
 proc read_stage_parasitics {} {

@@ -48,6 +48,49 @@ proc add_clock_buffer {name master net loads x y} {
   return $buffer
 }
 
+# Clock pins of the registers, macros and partitions below a clock net
+proc clock_sinks {net} {
+  set found {}
+  foreach term [$net getITerms] {
+    if {[$term isOutputSignal]} continue
+    set inst [$term getInst]
+    set master [[$inst getMaster] getName]
+    if {$master in $::clock_gates} {
+      set output [[$inst findITerm GCLK] getNet]
+    } elseif {$master in $::clock_buffers} {
+      set output [[$inst findITerm X] getNet]
+    } else {
+      lappend found $inst
+      continue
+    }
+    if {$output ne "NULL"} { lappend found {*}[clock_sinks $output] }
+  }
+  return $found
+}
+
+# Move each root clock gate to the middle of its registers, where the level asks for it
+# A gate at the clock pin starts its gated tree at the edge of the die, so
+# the gated tree's own trunk then spans the die after the gate.
+if {[info exists root_gates_at_sinks] && $root_gates_at_sinks} {
+  set dbu [$block getDbUnitsPerMicron]
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ni $clock_gates || [string match *enable_gate_* [$inst getName]]} continue
+    if {[llength [[[$inst findITerm CLK] getNet] getBTerms]] == 0} continue
+    set sinks [clock_sinks [[$inst findITerm GCLK] getNet]]
+    if {[llength $sinks] == 0} { error "flow: root clock gate [$inst getName] clocks nothing" }
+    set x 0.0
+    set y 0.0
+    foreach sink $sinks {
+      set box [$sink getBBox]
+      set x [expr {$x + ([$box xMin] + [$box xMax]) / 2.0 / [llength $sinks]}]
+      set y [expr {$y + ([$box yMin] + [$box yMax]) / 2.0 / [llength $sinks]}]
+    }
+    if {![place_near $inst [expr {round($x)}] [expr {round($y)}]]} { error "flow: no free site for [$inst getName]" }
+    log_step [format "root clock gate %s moved to the middle of its %d registers at %.0f %.0f um" \
+      [$inst getName] [llength $sinks] [expr {$x / $dbu}] [expr {$y / $dbu}]]
+  }
+}
+
 # Hold the root clock gates where they were placed
 # The gate right behind the pin stays the root of the gated tree, so the
 # legalizer must not move it away. Gates that synthesis inferred from

@@ -59,6 +59,14 @@ if {[llength $blocks] > 0} {
   check_placement -verbose
 }
 
+# Drive the SRAM inputs from buffers at their pins, where the level asks for it
+if {[info exists macro_input_buffer]} {
+  buffer_macro_inputs $macros $macro_input_buffer $macro_input_distance
+  global_connect
+  detailed_placement
+  check_placement -verbose
+}
+
 # Leave spare tracks on Metal2
 # Metal2 carries the cells' pin access. The other layers get little or no
 # reduction, because the mouths of the SRAM channels overflowed at 0.15 on
