@@ -1,4 +1,4 @@
-# Layer RC against extraction
+# Layer RC measurement of a routed level
 
 proc say {text} {
   puts "layer_rc: $text"
@@ -9,59 +9,32 @@ proc fail {text} {
   exit 1
 }
 
-if {![info exists env(LAYER_RC_LEVEL)] || ![info exists env(LAYER_RC_FOLDER)]} {
-  fail "LAYER_RC_LEVEL and LAYER_RC_FOLDER must be set"
+foreach name {LAYER_RC_LEVEL LAYER_RC_FOLDER LAYER_RC_TABLE} {
+  if {![info exists env($name)]} { fail "$name must be set" }
 }
 set level $env(LAYER_RC_LEVEL)
 set folder $env(LAYER_RC_FOLDER)/$level
 set stage [expr {[info exists env(LAYER_RC_STAGE)] ? $env(LAYER_RC_STAGE) : "routed"}]
 set database $folder/$stage.odb
 set spef $folder/$stage.spef
-set settings [expr {[info exists env(LAYER_RC_SETTINGS)] ? $env(LAYER_RC_SETTINGS) : "flow/kit/rc.tcl"}]
-set tolerance 0.05
+set table $env(LAYER_RC_TABLE)
 set_thread_count 2
-foreach file [list $database $spef $settings] {
+foreach file [list $database $spef] {
   if {![file readable $file]} { fail "$file not found" }
 }
 
-# Read the flow's layer and wire RC
-# Resistance is in kohm per micron and capacitance in pF per micron.
-set layer_r {}
-set layer_c {}
-set via_r {}
-set wire_rc {}
-set file [open $settings]
-set number {[-+0-9.eE]+}
-foreach line [split [read $file] "\n"] {
-  if {[regexp {^\s*(#.*)?$} $line]} continue
-  if {[regexp "^set_layer_rc -layer (\\S+) -resistance ($number) -capacitance ($number)\$" $line -> layer r c]} {
-    dict set layer_r $layer [expr {$r * 1000.0}]
-    dict set layer_c $layer $c
-  } elseif {[regexp "^set_layer_rc -via (\\S+) -resistance ($number)\$" $line -> via r]} {
-    dict set via_r $via [expr {$r * 1000.0}]
-  } elseif {[regexp "^set_wire_rc -(signal|clock) -h_resistance ($number) -h_capacitance ($number) -v_resistance ($number) -v_capacitance ($number)\$" \
-      $line -> kind hr hc vr vc]} {
-    dict set wire_rc $kind [list [expr {$hr * 1000.0}] $hc [expr {$vr * 1000.0}] $vc]
-  } else {
-    fail "$settings: unparsed line: $line"
-  }
-}
-close $file
-if {[dict size $layer_r] == 0 || ![dict exists $wire_rc signal]} { fail "$settings sets no layer or signal wire RC" }
-say "read [dict size $layer_r] layers, [dict size $via_r] vias and [dict size $wire_rc] wire settings from $settings"
-
-# Measure each routed net's wire per layer, and its via cuts
+# Read the routed database
 say "reading $database"
 if {[catch {read_db $database} message]} { fail "read_db: $message" }
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set tech [[ord::get_db] getTech]
-set directions {}
-set levels {}
+set kinds {}
 foreach layer [$tech getLayers] {
-  if {[$layer getType] ne "ROUTING"} continue
-  dict set directions [$layer getName] [$layer getDirection]
-  dict set levels [$layer getName] [$layer getRoutingLevel]
+  switch [$layer getType] {
+    ROUTING { dict set kinds [$layer getName] [string tolower [$layer getDirection]] }
+    CUT { dict set kinds [$layer getName] cut }
+  }
 }
 
 # Find the cut layer of a via and count its cuts
@@ -77,17 +50,24 @@ proc via_cuts {boxes} {
   return [list $cut $count]
 }
 
-set lengths {}
-set vias {}
-set kinds {}
-set measured 0
+# Add to a sum kept in a dictionary
+proc add {name key value} {
+  upvar $name sums
+  if {![dict exists $sums $key]} { dict set sums $key 0.0 }
+  dict set sums $key [expr {[dict get $sums $key] + $value}]
+}
+
+# Measure each routed net's wire per layer and its vias per cut layer
+# A via of n cuts counts 1/n, so that a cut layer's amount times the
+# resistance of one cut is the net's resistance in that layer.
+set amounts {}
+set net_kinds {}
 foreach net [$block getNets] {
   if {[$net isSpecial] || [$net getSigType] ni {SIGNAL CLOCK}} continue
   set wire [$net getWire]
   if {$wire eq "NULL"} continue
   set name [string map {\\ {}} [$net getName]]
-  set length {}
-  set cuts {}
+  set amount {}
   set decoder [odb::dbWireDecoder]
   $decoder begin $wire
   set layer ""
@@ -102,24 +82,26 @@ foreach net [$block getNets] {
       set point [lrange [$decoder getPoint] 0 1]
       if {$previous ne ""} {
         set step [expr {(abs([lindex $point 0] - [lindex $previous 0]) + abs([lindex $point 1] - [lindex $previous 1])) / double($dbu)}]
-        if {![dict exists $length $layer]} { dict set length $layer 0.0 }
-        dict set length $layer [expr {[dict get $length $layer] + $step}]
+        add amount $layer $step
       }
       set previous $point
     } elseif {$op == $odb::dbWireDecoder_TECH_VIA || $op == $odb::dbWireDecoder_VIA} {
       set via [expr {$op == $odb::dbWireDecoder_TECH_VIA ? [$decoder getTechVia] : [$decoder getVia]}]
       lassign [via_cuts [$via getBoxes]] cut count
       if {$cut eq "" || $count == 0} { fail "via [$via getName] on [$net getName] has no cut" }
-      lappend cuts [list $cut $count]
+      add amount $cut [expr {1.0 / $count}]
       set layer [[$decoder getLayer] getName]
     }
   }
-  if {[dict size $length] == 0} continue
-  dict set lengths $name $length
-  dict set vias $name $cuts
-  dict set kinds $name [$net getSigType]
-  incr measured
+  set wire_length 0.0
+  dict for {layer value} $amount {
+    if {[dict get $kinds $layer] ne "cut"} { set wire_length [expr {$wire_length + $value}] }
+  }
+  if {$wire_length == 0} continue
+  dict set amounts $name $amount
+  dict set net_kinds $name [$net getSigType]
 }
+set measured [dict size $amounts]
 say "$measured routed nets measured"
 if {$measured == 0} { fail "$database holds no routed nets" }
 
@@ -130,9 +112,12 @@ say "reading $spef"
 set file [open $spef]
 set text [read $file]
 close $file
+set number {[-+0-9.eE]+}
 foreach {key unit} {C_UNIT PF R_UNIT OHM} {
   if {![regexp -line "^\\*$key 1 $unit\$" $text]} { fail "$spef has no *$key 1 $unit" }
 }
+set date ""
+regexp -line {^\*DATE\s+"([^"]*)"} $text -> date
 set names {}
 foreach {-> index name} [regexp -all -inline -line {^\*(\d+) (\S+)$} $text] {
   dict set names $index [string map {\\ {}} $name]
@@ -158,9 +143,59 @@ foreach net_text [lrange [split [string map [list "\n*D_NET " \x01] $text] \x01]
 say "[dict size $extracted] nets extracted"
 unset text
 
-# Fit ratios over all nets by least squares
-# Each layer gets one ratio, and for R the vias one more. Long nets weigh
-# most, as they do in timing.
+# Order the layers that carry wire or vias as the stack does
+set used {}
+dict for {name amount} $amounts { lappend used {*}[dict keys $amount] }
+set used [lsort -unique $used]
+set layers {}
+set wires {}
+foreach layer [dict keys $kinds] {
+  if {$layer ni $used} continue
+  lappend layers $layer
+  if {[dict get $kinds $layer] ne "cut"} { lappend wires $layer }
+}
+
+# Collect the rows of the fit and the nets that run on one layer alone
+# A net enters the fit from 10 um of wire. It runs on a layer alone if it is
+# 50 um long or more and 90% of its wire is on that layer.
+set fit_length 10.0
+set alone_length 50.0
+set alone_share 0.9
+set totals {}
+foreach layer $layers {
+  dict set totals SIGNAL $layer 0.0
+  dict set totals CLOCK $layer 0.0
+}
+set alone {}
+set rows {}
+set missing 0
+dict for {name amount} $amounts {
+  set kind [dict get $net_kinds $name]
+  set row {}
+  foreach layer $layers {
+    set value [expr {[dict exists $amount $layer] ? [dict get $amount $layer] : 0.0}]
+    lappend row $value
+    dict set totals $kind $layer [expr {[dict get $totals $kind $layer] + $value}]
+  }
+  if {![dict exists $extracted $name]} { incr missing; continue }
+  lassign [dict get $extracted $name] resistance capacitance
+  if {$resistance <= 0 || $capacitance <= 0} { incr missing; continue }
+  set wire_length [tcl::mathop::+ {*}[lmap layer $wires { expr {[dict exists $amount $layer] ? [dict get $amount $layer] : 0.0} }]]
+  if {$wire_length < $fit_length} continue
+  lappend rows [list $row $resistance $capacitance]
+  if {$wire_length < $alone_length} continue
+  foreach layer $wires {
+    if {[dict exists $amount $layer] && [dict get $amount $layer] >= $alone_share * $wire_length} {
+      dict lappend alone $layer [list $resistance [expr {$capacitance * 1000.0}] $row]
+    }
+  }
+}
+say "[llength $rows] nets of $fit_length um or more fitted, $missing routed nets without extraction"
+if {$missing > 0} { fail "$missing of $measured routed nets have no extraction in $spef" }
+set minimum_nets 200
+if {[llength $rows] < $minimum_nets} { fail "only [llength $rows] nets could be used, fewer than $minimum_nets" }
+
+# Solve a linear system by elimination
 proc solve {matrix vector} {
   set size [llength $vector]
   for {set column 0} {$column < $size} {incr column} {
@@ -192,159 +227,113 @@ proc solve {matrix vector} {
   return $result
 }
 
-proc fit {rows values} {
-  set size [llength [lindex $rows 0]]
+# Fit one value per column by least squares, with its standard error
+# Every net weighs the same, so long nets, whose residuals are largest,
+# decide most of the fit, as they do in timing.
+proc fit {samples columns value_index} {
+  set size [llength $columns]
   set matrix [lrepeat $size [lrepeat $size 0.0]]
   set vector [lrepeat $size 0.0]
-  foreach row $rows value $values {
+  foreach sample $samples {
+    set row [lindex $sample 0]
+    set value [lindex $sample $value_index]
+    set picked [lmap column $columns { lindex $row $column }]
     for {set i 0} {$i < $size} {incr i} {
-      set a [lindex $row $i]
+      set a [lindex $picked $i]
       if {$a == 0} continue
       lset vector $i [expr {[lindex $vector $i] + $a * $value}]
       for {set j 0} {$j < $size} {incr j} {
-        lset matrix $i $j [expr {[lindex $matrix $i $j] + $a * [lindex $row $j]}]
+        lset matrix $i $j [expr {[lindex $matrix $i $j] + $a * [lindex $picked $j]}]
       }
     }
   }
-  return [solve $matrix $vector]
+  set result [solve $matrix $vector]
+  if {[llength $result] == 0} { return {} }
+  set squares 0.0
+  foreach sample $samples {
+    set row [lindex $sample 0]
+    set predicted 0.0
+    foreach column $columns coefficient $result { set predicted [expr {$predicted + [lindex $row $column] * $coefficient}] }
+    set squares [expr {$squares + ([lindex $sample $value_index] - $predicted) ** 2}]
+  }
+  set variance [expr {$squares / max(1, [llength $samples] - $size)}]
+  set errors {}
+  for {set i 0} {$i < $size} {incr i} {
+    set unit [lrepeat $size 0.0]
+    lset unit $i 1.0
+    set inverse [solve $matrix $unit]
+    lappend errors [expr {sqrt(max(0.0, $variance * [lindex $inverse $i]))}]
+  }
+  return [list $result $errors]
 }
 
-set used_layers {}
-dict for {name length} $lengths { lappend used_layers {*}[dict keys $length] }
-set used_layers [lsort -unique $used_layers]
-foreach layer $used_layers {
-  if {![dict exists $layer_r $layer]} { fail "$settings has no RC for $layer, which carries wire" }
+# Fit R on wire and vias, and C on wire alone
+# The flow sets no capacitance on vias, so theirs is left in the layers'.
+# A column that no fitted net uses stays out of the fit.
+set r_columns {}
+set c_columns {}
+for {set index 0} {$index < [llength $layers]} {incr index} {
+  set used_in_fit 0
+  foreach sample $rows {
+    if {[lindex $sample 0 $index] > 0} { set used_in_fit 1; break }
+  }
+  if {!$used_in_fit} continue
+  lappend r_columns $index
+  if {[dict get $kinds [lindex $layers $index]] ne "cut"} { lappend c_columns $index }
 }
-set used_layers [lsort -command {apply {{a b} {expr {[dict get $::levels $a] - [dict get $::levels $b]}}}} $used_layers]
-
-# Predict each extracted net's wire R and C from the flow's values
-# The flow's via resistance is taken off the extracted R, so that R compares
-# wire alone. The vias' capacitance has no flow value, so a layer is judged
-# on nets that are long enough for it to be small.
-set fit_length 10.0
-set judged_length 50.0
-set alone_share 0.9
-set r_rows {}
-set r_values {}
-set c_rows {}
-set c_values {}
-set row_kinds {}
-set totals {}
-set alone {}
-set skipped_missing 0
-set used 0
-dict for {name length} $lengths {
-  set wire [tcl::mathop::+ {*}[dict values $length]]
-  foreach layer [dict keys $length] { dict set totals $layer [expr {([dict exists $totals $layer] ? [dict get $totals $layer] : 0.0) + [dict get $length $layer]}] }
-  if {![dict exists $extracted $name]} { incr skipped_missing; continue }
-  lassign [dict get $extracted $name] resistance capacitance
-  if {$resistance <= 0 || $capacitance <= 0} { incr skipped_missing; continue }
-  if {$wire < $fit_length} continue
-  set via_ohms 0.0
-  foreach cut [dict get $vias $name] {
-    lassign $cut layer count
-    if {![dict exists $via_r $layer]} { fail "$settings has no resistance for $layer" }
-    set via_ohms [expr {$via_ohms + [dict get $via_r $layer] / $count}]
-  }
-  set r_row {}
-  set c_row {}
-  set r_flow 0.0
-  set c_flow 0.0
-  foreach layer $used_layers {
-    set microns [expr {[dict exists $length $layer] ? [dict get $length $layer] : 0.0}]
-    lappend r_row [expr {$microns * [dict get $layer_r $layer]}]
-    lappend c_row [expr {$microns * [dict get $layer_c $layer]}]
-    set r_flow [expr {$r_flow + [lindex $r_row end]}]
-    set c_flow [expr {$c_flow + [lindex $c_row end]}]
-  }
-  foreach layer $used_layers {
-    if {$wire >= $judged_length && [dict exists $length $layer] && [dict get $length $layer] >= $alone_share * $wire} {
-      dict lappend alone $layer [list [expr {$resistance - $via_ohms}] $r_flow $capacitance $c_flow $wire]
-    }
-  }
-  lappend r_row $via_ohms
-  lappend r_rows $r_row
-  lappend r_values $resistance
-  lappend c_rows $c_row
-  lappend c_values $capacitance
-  lappend row_kinds [dict get $kinds $name]
-  incr used
-}
-say "$used nets of $fit_length um or more fitted, $skipped_missing routed nets without extraction"
-if {$skipped_missing > 0} { fail "$skipped_missing of $measured routed nets have no extraction in $spef" }
-set minimum_nets 200
-if {$used < $minimum_nets} { fail "only $used nets could be used, fewer than $minimum_nets" }
-set r_fit [fit $r_rows $r_values]
-set c_fit [fit $c_rows $c_values]
+set r_fit [fit $rows $r_columns 1]
+set c_fit [fit $rows $c_columns 2]
 if {[llength $r_fit] == 0 || [llength $c_fit] == 0} { fail "the least-squares fit is singular" }
+set fitted {}
+foreach index $r_columns value [lindex $r_fit 0] error [lindex $r_fit 1] {
+  dict set fitted [lindex $layers $index] r [list $value $error]
+}
+foreach index $c_columns value [lindex $c_fit 0] error [lindex $c_fit 1] {
+  dict set fitted [lindex $layers $index] c [list [expr {$value * 1000.0}] [expr {$error * 1000.0}]]
+}
 
-# Tabulate each layer
-# A layer that carries 5% of the wire is judged on its nets that run 90% on
-# it and are 50 um long or more, by total extracted over total predicted. It
-# needs 20 such nets and 2000 um of their wire.
-set total_wire [tcl::mathop::+ {*}[dict values $totals]]
-set failures {}
-puts ""
-puts [format "%-10s %9s %6s %5s %8s %8s %8s %8s %8s %8s %8s  %s" \
-  layer wire_um share nets nets_um R_flow R_ratio R_fit C_flow C_ratio C_fit verdict]
-foreach layer $used_layers r_fitted [lrange $r_fit 0 end-1] c_fitted $c_fit {
-  set microns [dict get $totals $layer]
-  set share [expr {$microns / $total_wire}]
-  set sums {0.0 0.0 0.0 0.0 0.0}
-  set count 0
-  if {[dict exists $alone $layer]} {
-    foreach entry [dict get $alone $layer] {
-      set sums [lmap sum $sums value $entry { expr {$sum + $value} }]
-      incr count
+# Write the table
+# A routing layer's row gives its signal and clock wire in um, its fitted
+# R in ohm/um and C in fF/um, and the sums over the nets that run on it
+# alone: their count, extracted R in ohm and C in fF, and their wire and
+# vias on every layer. A cut layer's row gives its vias and the fitted
+# resistance of one cut in ohm.
+proc cell {value} {
+  return [expr {$value eq "" ? "" : [format %.6g $value]}]
+}
+
+set digest [lindex [exec sha256sum $spef] 0]
+set out [open $table.tmp w]
+puts $out "# source: $spef"
+puts $out "# date: $date"
+puts $out "# sha256: $digest"
+puts $out [join [concat {layer kind signal clock fit_r fit_r_error fit_c fit_c_error alone_nets alone_r alone_c} $layers] ,]
+foreach layer $layers {
+  set kind [dict get $kinds $layer]
+  set cells [list $layer $kind [cell [dict get $totals SIGNAL $layer]] [cell [dict get $totals CLOCK $layer]]]
+  foreach quantity {r c} {
+    if {[dict exists $fitted $layer $quantity]} {
+      lappend cells {*}[lmap value [dict get $fitted $layer $quantity] { cell $value }]
+    } else {
+      lappend cells "" ""
     }
   }
-  lassign $sums r_extracted r_flow c_extracted c_flow alone_wire
-  set r_ratio [expr {$r_flow > 0 ? $r_extracted / $r_flow : 0.0}]
-  set c_ratio [expr {$c_flow > 0 ? $c_extracted / $c_flow : 0.0}]
-  if {$share < 0.05} {
-    set verdict "not judged"
-  } elseif {$count < 20 || $alone_wire < 2000} {
-    set verdict FAIL
-    lappend failures "$layer carries [format %.0f%% [expr {$share * 100}]] of the wire but only $count nets ([format %.0f $alone_wire] um) run on it alone"
+  if {$kind eq "cut"} {
+    lappend cells "" "" "" {*}[lrepeat [llength $layers] ""]
   } else {
-    set verdict pass
-    foreach {kind ratio} [list R $r_ratio C $c_ratio] {
-      if {abs($ratio - 1.0) > $tolerance} {
-        set verdict FAIL
-        lappend failures [format "%s %s extracts %+.1f%% from the flow's value" $layer $kind [expr {($ratio - 1.0) * 100}]]
+    set sums [lrepeat [expr {[llength $layers] + 2}] 0.0]
+    set count 0
+    if {[dict exists $alone $layer]} {
+      foreach entry [dict get $alone $layer] {
+        lassign $entry resistance capacitance row
+        set sums [lmap sum $sums value [concat $resistance $capacitance $row] { expr {$sum + $value} }]
+        incr count
       }
     }
+    lappend cells $count {*}[lmap value $sums { cell $value }]
   }
-  puts [format "%-10s %9.0f %5.1f%% %5d %8.0f %8.4f %8.3f %8.3f %8.4f %8.3f %8.3f  %s" $layer $microns [expr {$share * 100}] \
-    $count $alone_wire [dict get $layer_r $layer] $r_ratio $r_fitted [expr {[dict get $layer_c $layer] * 1000}] $c_ratio $c_fitted $verdict]
+  puts $out [join $cells ,]
 }
-puts [format "%-10s least-squares via resistance ratio %.3f" vias [lindex $r_fit end]]
-puts "R_flow is in ohm/um and C_flow in fF/um. A ratio is extracted over the flow's value: R_ratio and C_ratio"
-puts "on the nets that run on the layer alone (judged), R_fit and C_fit by least squares over all nets (not judged)."
-
-# Compare the estimate before routing
-# set_wire_rc gives every horizontal layer one value and every vertical layer
-# another, so it is shown against the signal nets' totals but not judged.
-lassign [dict get $wire_rc signal] h_r h_c v_r v_c
-set sums {0.0 0.0 0.0 0.0}
-foreach row $r_rows value $r_values c_row $c_rows capacitance $c_values kind $row_kinds {
-  if {$kind ne "SIGNAL"} continue
-  set r_estimate 0.0
-  set c_estimate 0.0
-  foreach layer $used_layers r_part [lrange $row 0 end-1] c_part $c_row {
-    set microns [expr {$r_part / [dict get $layer_r $layer]}]
-    set horizontal [expr {[dict get $directions $layer] eq "HORIZONTAL"}]
-    set r_estimate [expr {$r_estimate + $microns * ($horizontal ? $h_r : $v_r)}]
-    set c_estimate [expr {$c_estimate + $microns * ($horizontal ? $h_c : $v_c)}]
-  }
-  set sums [lmap sum $sums add [list [expr {$value - [lindex $row end]}] $r_estimate $capacitance $c_estimate] { expr {$sum + $add} }]
-}
-lassign $sums r_extracted r_estimated c_extracted c_estimated
-puts ""
-puts [format "set_wire_rc -signal over the fitted signal nets: wire R ratio %.3f, C ratio %.3f (not judged)" \
-  [expr {$r_extracted / $r_estimated}] [expr {$c_extracted / $c_estimated}]]
-
-puts ""
-foreach failure $failures { say "FAIL: $failure" }
-if {[llength $failures] > 0} { fail "[llength $failures] layer figures are off by more than [expr {$tolerance * 100}]% or unmeasured" }
-say "every judged layer within [expr {$tolerance * 100}]% of extraction"
+close $out
+file rename -force $table.tmp $table
+say "wrote $table"

@@ -65,7 +65,7 @@ def sha256(path):
 
 
 # Read the setup slack of sign-off, from a report of this level's own layout
-def signoff_slack(path, level, folder):
+def signoff_slack(path, level, database):
     try:
         report = json.loads(path.read_text())
     except (OSError, json.JSONDecodeError) as error:
@@ -79,7 +79,6 @@ def signoff_slack(path, level, folder):
     layouts = [name for name in (inputs or {}) if name.endswith(f"{level}/final.odb")]
     if len(layouts) != 1:
         fail(f"{path} names no single {level}/final.odb among its inputs")
-    database = folder / "final.odb"
     if not database.is_file():
         fail(f"{database} not found")
     if sha256(database) != inputs[layouts[0]]:
@@ -93,12 +92,14 @@ def main():
     parser.add_argument("report", type=pathlib.Path, help="sign-off report.json of the level")
     parser.add_argument("--build", type=pathlib.Path, default=pathlib.Path("build"))
     parser.add_argument("--settings", type=pathlib.Path, default=pathlib.Path(__file__).with_suffix(".toml"))
+    parser.add_argument("--layout", type=pathlib.Path, help="layout that sign-off read, by default final.odb of the level")
     arguments = parser.parse_args()
     folder = arguments.build / arguments.level
+    layout = arguments.layout or folder / "final.odb"
 
     window, stages = read_settings(arguments.settings)
     say(f"{len(stages)} stages from {arguments.settings}, window {window:.3f} ns")
-    signoff = signoff_slack(arguments.report, arguments.level, folder)
+    signoff = signoff_slack(arguments.report, arguments.level, layout)
     say(f"{arguments.level} sign-off setup slack {signoff:+.3f} ns from {arguments.report}")
 
     # Tabulate each stage

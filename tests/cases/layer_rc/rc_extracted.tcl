@@ -1,4 +1,4 @@
-# Layer RC scaled to the partition's extraction, which the check must pass
+# Layer RC within 3% of table.csv, which the check must pass
 set_layer_rc -layer Metal1 -resistance 6.88600e-04 -capacitance 1.27236e-04
 set_layer_rc -layer Metal2 -resistance 4.40880e-04 -capacitance 1.32133e-04
 set_layer_rc -layer Metal3 -resistance 4.40880e-04 -capacitance 1.78685e-04
