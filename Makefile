@@ -12,7 +12,7 @@ SHELL := /bin/bash
 .SHELLFLAGS := -o pipefail -ec
 .NOTPARALLEL:
 .DELETE_ON_ERROR:
-.PHONY: all part top ci ci-part-gpl ci-function ci-xcheck ci-floorplan ci-scan ci-early kit clean-part clean-top FORCE \
+.PHONY: all part top ci ci-cases ci-part-gpl ci-function ci-xcheck ci-floorplan ci-scan ci-early kit clean-part clean-top FORCE \
   part-synth part-floorplan part-scan part-pdn part-gpl part-place part-abstract \
   top-synth top-floorplan top-scan top-pdn top-gpl top-place scan-sim
 
@@ -221,7 +221,62 @@ scan-sim: $(PART)/placed.v $(TOP)/placed.v
 # They read what the flow and the sign-off runs left in build/ and start no
 # stage, so run them after make all-final and make signoff.
 SIGNOFF_OUT := $(BUILD)/signoff
-.PHONY: flat-timing layer-rc stage-margins idle-power idle-power-synth check-cases
+
+# Hand-off views
+# Each level's views come from its final database and from the parasitics
+# that its sign-off run extracted at each corner, so make signoff must have
+# run first. The top's timing views read the partition's own.
+VIEWS := $(BUILD)/views
+VIEW_CORNERS := slow typ fast
+VIEWS_RUN ?=
+
+# $(1) level, $(2) product, $(3) constraints
+define view_run
+	@mkdir -p $(VIEWS)/$(1)/log
+	@echo "flow: $(1) views$(2) started"
+	@FLOW_LEVEL=$(1) FLOW_BUILD=$(BUILD)/$(1) FLOW_BLOCKS=$(BUILD) FLOW_VIEWS=$(VIEWS) FLOW_SIGNOFF=$(SIGNOFF_OUT) \
+	  FLOW_THREADS=$(THREADS) FLOW_SDC=$(3) FLOW_CORNER=$(2) FLOW_RUN="$(VIEWS_RUN)" \
+	  /usr/bin/time -f "views$(2) %e s %M kB" -o $(VIEWS)/$(1)/log/views$(2).time \
+	  openroad -no_init -exit flow/stages/views.tcl 2>&1 | tee $(VIEWS)/$(1)/log/views$(2).log
+	@cat $(VIEWS)/$(1)/log/views$(2).time
+endef
+
+# A rule that writes several views names one of them as its target, and
+# the later rules depend on that one.
+# $(1) level, $(2) timing views of its blocks, $(3) its own LEF
+define handoff
+$(VIEWS)/$(1)/$(1).v: $(BUILD)/$(1)/final.gds $(BUILD)/$(1)/final.odb $(SIGNOFF_OUT)/$(1)/report.json $(3) flow/stages/views.tcl $(LIBRARY)
+	$$(call view_run,$(1),_files,)
+$(VIEWS)/$(1)/$(1).gds $(VIEWS)/$(1)/$(1).lef $(VIEWS)/$(1)/$(1)_pg.v $(VIEW_CORNERS:%=$(VIEWS)/$(1)/$(1)_%.spef): $(VIEWS)/$(1)/$(1).v
+
+$(VIEWS)/$(1)/$(1)_func.sdc: $(VIEWS)/$(1)/$(1).v $(wildcard constraints/$(1)/*.sdc) $(2)
+	$$(call view_run,$(1),_func,constraints/$(1)/func.sdc)
+$(VIEWS)/$(1)/$(1)_views.sdc: $(VIEWS)/$(1)/$(1)_func.sdc
+$(VIEWS)/$(1)/$(1)_shift.sdc: $(VIEWS)/$(1)/$(1).v $(wildcard constraints/$(1)/*.sdc) $(2)
+	$$(call view_run,$(1),_shift,constraints/$(1)/shift.sdc)
+
+$(VIEWS)/$(1)/$(1)_%.lib: $(VIEWS)/$(1)/$(1)_func.sdc $(2)
+	$$(call view_run,$(1),_$$*,$(VIEWS)/$(1)/$(1)_views.sdc)
+
+$(VIEWS)/$(1)/manifest.csv: $(VIEWS)/$(1)/$(1).v $(VIEWS)/$(1)/$(1)_func.sdc $(VIEWS)/$(1)/$(1)_shift.sdc $(VIEW_CORNERS:%=$(VIEWS)/$(1)/$(1)_%.lib)
+	$$(call view_run,$(1),_manifest,)
+endef
+
+$(eval $(call handoff,regen_part,,$(PART)/regen_part.lef))
+$(eval $(call handoff,regen_top,$(VIEW_CORNERS:%=$(VIEWS)/regen_part/regen_part_%.lib),))
+
+# Checks of the views
+# The arcs are judged at the fast corner too, where a view written in a
+# session with several corners would carry the slow corner's delays.
+.PHONY: views check-views check-views-cases
+views: $(VIEWS)/regen_part/manifest.csv $(VIEWS)/regen_top/manifest.csv
+check-views: views
+	$(PYTHON_EXE) scripts/check_views.py regen_part --views $(VIEWS) --corners slow,fast
+	$(PYTHON_EXE) scripts/check_views.py regen_top --views $(VIEWS) --corners slow,fast
+check-views-cases: $(VIEWS)/regen_part/manifest.csv
+	tests/cases/views/run.sh $(VIEWS)
+
+.PHONY: flat-timing layer-rc stage-margins idle-power idle-power-synth ir-budget check-cases
 flat-timing:
 	scripts/flat_timing.sh regen_part $(BUILD)
 	scripts/flat_timing.sh regen_top $(BUILD)
@@ -233,12 +288,15 @@ stage-margins:
 	scripts/stage_margins.py regen_top $(SIGNOFF_OUT)/regen_top/report.json --build $(BUILD)
 idle-power:
 	scripts/idle_power.sh final
+ir-budget:
+	scripts/ir_budget.py $(SIGNOFF_OUT)
 idle-power-synth: $(TOP)/synth.v $(PART)/synth.v
 	scripts/idle_power.sh synth
 check-cases:
 	tests/cases/flat_timing/run.sh $(BUILD)
 	tests/cases/layer_rc/run.sh $(BUILD)
 	tests/cases/stage_margins/run.sh $(BUILD) $(SIGNOFF_OUT)/regen_part/report.json
+	tests/cases/ir_budget/run.sh
 
 # Sign-off runs of both levels
 .PHONY: signoff all-final
@@ -246,7 +304,7 @@ all-final: part-final top-final
 signoff: all-final
 	signoff run signoff/regen_part.toml --out $(SIGNOFF_OUT)/regen_part
 	signoff run signoff/regen_top.toml --out $(SIGNOFF_OUT)/regen_top
-	$(MAKE) flat-timing layer-rc stage-margins idle-power
+	$(MAKE) flat-timing layer-rc stage-margins idle-power ir-budget
 
 # Formal proof
 .PHONY: prove
@@ -278,7 +336,12 @@ ci-early: $(PART)/placed.odb $(PART)/early/regen_part_typ.lib $(PART)/early/rege
 ci-scan: $(PART)/placed.v
 	scripts/scan_shift_sim.sh regen_part $(BUILD)
 
-ci: ci-part-gpl ci-function ci-xcheck ci-floorplan ci-scan ci-early prove
+ci-cases:
+	tests/cases/layer_rc/run.sh
+	tests/cases/stage_margins/run.sh
+	tests/cases/ir_budget/run.sh
+
+ci: ci-part-gpl ci-function ci-xcheck ci-floorplan ci-scan ci-early ci-cases prove
 
 # Kit set-up
 # The generated files are committed, so this runs only when the kit changes.
