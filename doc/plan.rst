@@ -177,14 +177,24 @@ and no synchronizer stands between them. The margins at the slow corner (1.08 V,
 
 ``clk`` enters on the west edge and runs along the spine to the centre, where it branches to the
 four partition clock pins and the top's own registers. In a partition the clock pin is at the
-port corner with the root clock gate right behind it, and at the top the root gates sit at the
-west clock pins. The SRAM clock pins are planned to be clocked about 0.3 ns ahead of the capture
-registers, which helps the read path and the input hold of the macros (up to 1.04 ns on
-``B_DIN`` at the slow corner, 0.40 ns at the fast one). Each partition's clock pin is clocked
-ahead of the top's registers by the partition's own mean latency (2.2 ns at the slow corner), so
-that the registers on both sides of the partition ports are clocked together. ``axi_clk`` has a
-far smaller tree than ``clk``, so a chain of clock buffers at its root brings its mean register
-latency to ``clk``'s, which the paths between the two related clocks need.
+port corner with the root clock gate right behind it. At the top the three root gates (the
+chip synthesizer's, the issuer's and the drain merge's) are moved by the clock tree stage to the
+middle of the registers that they clock, so that each gated tree starts where its registers are
+instead of at the west pin. The SRAM clock pins are planned to be clocked about 0.3 ns ahead of
+the capture registers, which helps the read path and the input hold of the macros (up to
+1.04 ns on ``B_DIN`` at the slow corner, 0.40 ns at the fast one). Each partition's clock pin is
+clocked ahead of the top's registers by the partition's own mean latency (2.22 ns at the slow
+corner, route-7), so that the registers on both sides of the partition ports are clocked
+together. ``axi_clk`` has a far smaller tree than ``clk``, so a chain of clock buffers at its
+root brings its mean register latency to ``clk``'s, which the paths between the two related
+clocks need.
+
+The top's registers are clocked 4.45 ns after the pin at the slow corner (route-7, 4.78 ns in
+route-5). The tree builder balances every branch to the deepest one, which is two gated trees
+deep: the port's tree to the chip synthesizer's root gate (1.07 ns), then the gate's own tree
+of five levels to an inferred enable gate and that gate's tree of five more. Every other branch
+gets delay buffers to match it. A shallower tree needs fewer levels under the root gates, and is
+not built yet.
 
 Clock gating and idle power
 ---------------------------
@@ -314,6 +324,10 @@ side only. A placement blockage covers the two rows between each macro and the p
 it. With the pairs in the middle of the spine (route-6), ``u_ctrl`` cells were placed beyond the
 path table as well as in its channel, their nets crossed the macro on TopMetal1, and the router
 never cleared the spot. Between the pairs are the lanes, the issuer and the crossbar queues.
+The placer keeps the four update queues beside the crossbar, 300 to 900 um from their
+partitions' port corners, and the drain merge near the centre. Their port registers stand at
+the pins, and at global route (route-7) the paths into the partitions' ``upd_`` pins have at
+least 5.5 ns of setup slack and the ``cnc_`` outputs 1.1 ns, so neither is held in place.
 The die is then about 3.1 by 2.8 mm. With the synthesized top the spine is 786.24 um high at a
 utilization of 55% of its own area, and the die is 2,948.16 by 2,910.60 um. The channel between
 the left and right partitions is 20.16 um, and the channels of the symbol buffers and the tables

@@ -184,3 +184,25 @@ and DRC figures exist only from the stages that produce them.
      - 95 router markers, 14 shorts at sign-off
      -
      - :doc:`route-6`
+   * - route-7
+     - ``0297bac``, make
+     - ``regen_part``
+     - sign-off, SIGNOFF PASS
+     - +0.247
+     - 0
+     - +0.047 (fast)
+     - 0
+     - 0
+     - 210,358 (placed)
+     - :doc:`route-7`
+   * - route-7
+     - ``0297bac``, make
+     - ``regen_top``
+     - global route
+     - +0.110 (estimate)
+     - 0
+     - +0.058 (estimate)
+     - 0
+     - not run
+     - -
+     - :doc:`route-7`

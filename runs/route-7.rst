@@ -1,0 +1,105 @@
+Partition signed off, and the top with its macro pairs against the spine's edges
+================================================================================
+
+Both levels were built by ``make part-final`` and ``make top-final`` from an empty ``build/``
+with the flow of commit ``0297bac``, the partition at 8 threads and the top at 10. Each level
+was then judged by ``signoff run signoff/LEVEL.toml``.
+
+Partition
+---------
+
+The partition's flow changed in two places. Its LEF is now written from the power grid's
+database (outline, pins, and obstructions over Metal1 to Metal5 widened to the whole outline),
+so that the top reads one abstract at every stage. Before global routing, each SRAM input whose
+driver stands more than 20 um from the pin is driven from a ``sg13g2_buf_4`` placed in the row
+at the pin. That put 206 buffers in, and closed the 13 SRAM input slew misses of route-5 (worst
+``A_ADDR[7]`` at 1.001 ns against 0.595 ns) at their cause: the long nets now end at a cell
+input, and the wire inside the pin rows is short.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - WNS (ns)
+     - Hold (ns)
+     - Notes
+   * - placement, ideal clocks
+     - +0.168
+     -
+     -
+   * - clock tree
+     - +0.016
+     -
+     - mean register latency 2.22 ns
+   * - global route, before repair
+     - -0.062
+     - -0.045
+     - no overflow
+   * - global route, after repair
+     - +0.070
+     - +0.061
+     - no slew or capacitance miss on the estimate
+   * - detailed route
+     -
+     -
+     - 0 violations, 26 minutes
+   * - ECO round 1, nominal extraction
+     - +0.262
+     - +0.032
+     - 22 slew misses; 4 cells added, 166 nets routed again
+   * - ECO round 2, nominal extraction
+     - +0.264
+     - +0.030
+     - 13 slew misses on one fanout net; 20 nets routed again
+   * - sign-off, extracted
+     - +0.247
+     - +0.047 (fast)
+     - no slew or capacitance miss
+
+The sign-off run passes every check: ``SIGNOFF PASS regen_part: 30 passed; not applicable:
+frozen, rebuilt, levels, faults``. A first run failed only on the open-item rows that it had made
+stale, and a second one with ``--record`` wrote the partition's rows of ``runs/signoff.csv``.
+Other figures: 210,360 um2 of cells, 24.34 mW, 0.73 m of wire, 7,442 timed endpoints. Stage
+margins pass (gaps of 0.179, 0.231 and 0.177 ns under sign-off).
+
+Run times at 8 threads: synthesis 18 s, placement 2 minutes, clock tree 1 minute, global route
+1.2 minutes, detailed route 26 minutes, ECO 9 minutes, final 37 s, each view under 10 s. The
+sign-off run takes 23 minutes at ``-j 4``.
+
+Top
+---
+
+Cause and fix
+~~~~~~~~~~~~~
+
+In route-6 the context and path tables stood as a facing pair in the middle of the spine's east
+end, with 222 um of rows above and below the pair. The placer filled those rows with ``u_ctrl``
+logic whose nets end at the tables' pins in the channel, so every such net crossed a macro on
+TopMetal1 with a via stack at each edge, and the router never cleared the spot (95 markers, 14
+shorts, 3 Metal5 spacing markers, the LVS shorts and the RTL miss). Each pair now stands against
+the spine's upper and lower edges, two rows clear of the partitions, with a placement blockage
+over those rows. The logic of each pair therefore lies in its channel only (544 um high at the
+tables and 400 um at the symbol buffers), and the pins face the channels.
+
+The three root clock gates are moved by the clock tree stage to the middle of their registers.
+Detailed routing runs to its default 64 iterations with three antenna rounds, and fails the
+stage if violations remain. The top has one ECO round again.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - route-6
+     - route-7
+   * - placement, ideal clocks
+     - +0.183 ns
+     - +0.260 ns, 56,127 cells
+   * - clock tree
+     - +0.225 ns, latency 4.78 ns
+     - +0.078 ns, hold +0.046 ns, latency 4.45 ns
+   * - global route, before repair
+     - -1.395 ns
+     - -0.391 ns
+   * - global route, after repair
+     - +0.129 ns, hold +0.014 ns
+     - +0.110 ns, hold +0.058 ns, no overflow

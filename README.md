@@ -9,42 +9,44 @@ with four placed copies of one hardened partition (`regen_part`) that hold the c
 
 ## Status
 
-The design is **not signed off**. The RTL is frozen (see below). The partition is routed, has
-GDS, and passes 27 of the sign-off command's checks; `electrical` (13 SRAM input pins over their
-slew limit) and `record` are open (route-5, commit `afd7fb2`). The top has GDS and a sign-off run
-in both modes (route-6, commit `cebec96`, stages run outside make): its detailed route was stopped
-at 14 iterations and left shorts over the path table SRAM, it had no ECO round, and slack,
-electrical, clocks, routing, DRC, LVS, RTL, antenna and macro items are open. Each figure below
-names its run.
+The partition `regen_part` is **signed off**: the sign-off command gives `SIGNOFF PASS regen_part`
+on the layout of run route-7 (flow of commit `0297bac`, built by `make part-final` from an empty
+`build/`), and its figures are recorded in `runs/signoff.csv`. The block as a whole is **not
+signed off**, because the top `regen_top` has no passing sign-off run. In route-7 the top was
+placed again with its macro pairs against the spine's edges, which removed route-6's routing
+hotspot over the path table, and its detailed route reached zero violations. Its last figures
+with a full sign-off run are still route-6's (commit `cebec96`, stages run outside make). Each
+figure below names its run, and `runs/route-7.rst` holds the latest record.
 
-![regen_part after routing](runs/route-5-regen_part.png)
+![regen_part after routing](runs/route-7-regen_part.png)
 
-The picture is the routed partition of run route-5: the four SRAMs in two facing pairs on the
+The picture is the routed partition of run route-7: the four SRAMs in two facing pairs on the
 west, their channels, and the logic toward the port corner at the bottom right.
 
 ![regen_top after routing](runs/route-6-regen_top.png)
 
 The routed top of run route-6: the four partitions, the spine between them with the symbol
 buffers on the west and the context and path tables on the east, and the top's logic between.
+Route-7 moves each pair against the spine's edges.
 
 | Target | Specification | Measured | Source |
 | --- | --- | --- | --- |
-| Core clock | 115.2 MHz (8.6805 ns), setup at 1.08 V, 125 C, 5% OCV, 0.26 ns uncertainty | `regen_part` setup slack +0.222 ns in the sign-off run; `regen_top` -0.589 ns in its sign-off run (5 endpoints, no ECO round) | route-5, route-6 |
+| Core clock | 115.2 MHz (8.6805 ns), setup at 1.08 V, 125 C, 5% OCV, 0.26 ns uncertainty | `regen_part` setup slack +0.247 ns in its passing sign-off run; `regen_top` -0.589 ns in its sign-off run (5 endpoints, no ECO round) | route-7, route-6 |
 | Sustained rate | at least 6 chip updates a cycle over 60 streams | 7.80 (122,880 updates in 15,757 cycles), `UPD_QUEUE_DEPTH` 4 | bench `workload`, commit `8a550f8` |
 | Write latency | at most 6 edges from the `upd_` pins | 5, for every update | formal proof, `make prove` |
 | Cells | about 15,000 a partition and 15,000 of the top's own | 10,995 in the partition (the sign-off count) and 40,067 at the top without buffers and ties, after synthesis | route-5, placement-2 |
-| Placed cells | about 75,000 | about 112,000 (4 x 14,073 and about 56,000) | route-5, placement-2 |
+| Placed cells | about 75,000 | about 113,000 before the top's clock tree (4 x 14,249 and 56,127) | route-7 |
 | SRAMs | 20 | 20 | synthesis |
-| Partition floorplan | 1.4:1 at 52% starting utilization | 1.400:1 core, 52.0% planned, 55.97% routed | route-5, `scripts/check_floorplan.tcl` |
+| Partition floorplan | 1.4:1 at 52% starting utilization | 1.400:1 core, 52.0% planned, 56.16% routed | route-7, `scripts/check_floorplan.tcl` |
 | Channels between partitions | at most 40 um | 20.16 um | placement-2 |
-| Hold | slow and fast corners | `regen_part` +0.033 ns; `regen_top` -0.024 ns at the fast corner (4 endpoints) | route-5, route-6 |
-| Electrical | Liberty and SDC slew, capacitance and fanout limits | `regen_part` 13 slew misses, worst 1.001 ns against 0.595 ns; `regen_top` 125 slew misses at the slow corner, worst 1.245 ns against 1 ns | route-5, route-6 |
-| Static IR drop | 3% a rail (1.5% each level) | `regen_part` 0.10%; `regen_top` passes (average 1.78 mV, static, typical corner) | route-5, route-6 |
-| Flat timing | every mode and corner | `regen_part` passes (setup +0.206 ns, hold +0.035 ns); across the hierarchy fails (setup -0.242 ns, hold -0.077 ns at the slow corner), nominal parasitics at every corner | route-5, route-6, `scripts/flat_timing.sh` |
+| Hold | slow and fast corners | `regen_part` +0.047 ns; `regen_top` -0.024 ns at the fast corner (4 endpoints) | route-7, route-6 |
+| Electrical | Liberty and SDC slew, capacitance and fanout limits | `regen_part` no miss (13 SRAM input slew misses in route-5); `regen_top` 125 slew misses at the slow corner, worst 1.245 ns against 1 ns | route-7, route-6 |
+| Static IR drop | 3% a rail (1.5% each level) | `regen_part` worst pin 0.10%; `regen_top` passes (average 1.78 mV, static, typical corner), its worst pin not yet recorded | route-7, route-6, `scripts/ir_budget.py` |
+| Flat timing | every mode and corner | `regen_part` passes (setup +0.229 ns, hold +0.026 ns); across the hierarchy fails (setup -0.242 ns, hold -0.077 ns at the slow corner, route-6 top with route-5 partitions), nominal parasitics at every corner | route-7, route-6, `scripts/flat_timing.sh` |
 | Idle power | at most 15% of full load | 8.55% on the final netlists with their parasitics (5.01% on the synthesized ones) | route-6 top and route-5 partition, `scripts/idle_power.sh final` |
-| Layer RC | within 5% of extraction | `regen_part` Metal3 capacitance 8.6% over (missed), other layers within 4%; `regen_top` Metal2 14.9% and Metal3 6.9% over (missed) | route-5, route-6, `scripts/layer_rc.sh` |
-| Stage margins | within 0.3 ns of sign-off, never above | `regen_part` passes (gaps 0.154, 0.206 and 0.168 ns); `regen_top` fails, every stage above its sign-off -0.589 ns | route-5, route-6, `scripts/stage_margins.py` |
-| DRC, LVS | clean | `regen_part` clean; `regen_top` LVS open (2 shorts), DRC 3 Metal5 spacing markers, 95 router markers | route-5, route-6 |
+| Layer RC | within 5% of extraction | `regen_part` Metal3 capacitance 9.2% and Metal5 5.1% over on single-layer nets (missed); `regen_top` Metal2 14.9% and Metal3 6.9% over (missed) | route-7, route-6, `scripts/layer_rc.sh` |
+| Stage margins | within 0.3 ns of sign-off, never above | `regen_part` passes (gaps 0.179, 0.231 and 0.177 ns); `regen_top` fails, every stage above its sign-off -0.589 ns | route-7, route-6, `scripts/stage_margins.py` |
+| DRC, LVS | clean | `regen_part` clean; `regen_top` LVS open (2 shorts), DRC 3 Metal5 spacing markers (route-6); the route-7 top routes to 0 router markers before its antenna rounds | route-7, route-6 |
 
 The figures come from the runs named in the last column, recorded in `runs/`. The top's route-5
 figures come from its stage scripts run one after another outside make, with the flow of the
@@ -73,14 +75,16 @@ make ci
 ```
 
 It runs the sign-off command's lock, design, bench, coverage and mutation checks on both levels, the
-four-state reset check, the partition flow through placement with the floorplan check, and the
-sign-off command's early constraint checks on both levels, the partition's scan shift simulation
-and the formal proof of the partition's write latency. `make part top` builds both levels through
-placement, `make all-final` takes both on to GDS, `make signoff` runs the sign-off command on
-both levels and then the project's own scripts (`flat-timing`, `layer-rc`, `stage-margins`,
-`idle-power`), and `make scan-sim` shifts through every scan chain of both placed levels.
-`make check-cases` shows the own scripts failing on their bad inputs in `tests/cases/`. Results
-go to `build/`.
+four-state reset check, the partition flow through placement with the floorplan check, the
+sign-off command's early constraint checks on both levels, the partition's scan shift
+simulation, the fixed-input cases of the own layer RC, stage margin and IR budget scripts, and
+the formal proofs (`make prove`: the partition's write latency and the two drain mutants that
+cannot change an output). `make part top` builds both levels through placement, `make all-final`
+takes both on to GDS, `make signoff` runs the sign-off command on both levels and then the
+project's own scripts (`flat-timing`, `layer-rc`, `stage-margins`, `idle-power`, `ir-budget`),
+and `make views` writes the hand-off views of both levels (`make check-views` checks them).
+`make scan-sim` shifts through every scan chain of both placed levels, and `make check-cases`
+shows the own scripts failing on their bad inputs in `tests/cases/`. Results go to `build/`.
 
 | Folder | Contents |
 | --- | --- |
