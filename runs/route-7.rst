@@ -103,3 +103,45 @@ stage if violations remain. The top has one ECO round again.
    * - global route, after repair
      - +0.129 ns, hold +0.014 ns
      - +0.110 ns, hold +0.058 ns, no overflow
+
+Detailed route and engineering change
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Result
+   * - detailed route, iterations 0 to 7
+     - 33,988 violations to 22 (16 Metal2 and 2 Metal3 spacing, 4 shorts); nothing routes over
+       the tables now, and TopMetal1 carries 868 um of wire in all
+   * - eighth stubborn-tile iteration
+     - 22 to 0, about 15 minutes for the iteration
+   * - antenna rounds 1 and 2
+     - 53 nets over the ratio, then 3, then none; each round routes again to 0 violations
+   * - detailed route stage in all
+     - 1.96 hours at 10 threads, 6.2 GB
+   * - ECO round 1, nominal extraction
+     - -0.229 ns (TNS -0.400 ns), hold -0.013 ns, 18 slew misses; 69 cells added and 848 nets
+       routed again, to 0 violations; 5 antenna nets then took an antenna round whose reroute
+       stood at 7 violations in stubborn-tile iterations when this record was written
+
+Global route read +0.110 ns and the nominal extraction of the routed database -0.229 ns, so the
+gap between the estimate and extraction is still about 0.34 ns at the top. The layer RC script
+on the routed top with the kit's values reads Metal2 capacitance 13.0% over, Metal3 5.6% over
+and Metal4 10.5% under on the nets that run on one layer (Metal5 +3.1%, R within 1%). A
+least-squares fit over all nets gives +19.7%, +4.6%, -11.8% and +1.8%. The fitted set for the
+top passes the check on the data it came from, and the partition's fitted set does not (Metal2
+-9.5% and Metal4 -9.8% on single-layer nets).
+
+What was not run
+~~~~~~~~~~~~~~~~
+
+The top's final stage and its sign-off run had not ended when this record was written, so the
+top's sign-off figures, flat timing across the hierarchy, idle power on the final netlists and
+the IR budget of both levels are not in it. The clock tree is the builder's, with the root
+gates moved, and its latency of 4.45 ns is still far from the 3 ns that a designed trunk should
+give.
+
+CI passed from a clean clone of ``f43cf96`` in about 16 minutes with the top's route running
+beside it.
