@@ -16,7 +16,7 @@ SHELL := /bin/bash
   part-synth part-floorplan part-scan part-pdn part-gpl part-place part-abstract \
   top-synth top-floorplan top-scan top-pdn top-gpl top-place scan-sim
 
-KIT := $(addprefix flow/kit/,cells.tcl clock_cells.tcl rc.tcl tracks.tcl)
+KIT := $(addprefix flow/kit/,cells.tcl clock_cells.tcl rc.tcl tracks.tcl) $(wildcard flow/regen_part/rc.tcl flow/regen_top/rc.tcl)
 LIBRARY := flow/lib/flow.tcl flow/lib/kit.tcl flow/lib/place.tcl
 PART := $(BUILD)/regen_part
 TOP := $(BUILD)/regen_top

@@ -40,7 +40,10 @@ proc read_constraints {} {
   if {[llength $unmatched] > 0} {
     error "flow: [llength $unmatched] constraints in $sdc match nothing"
   }
-  source $::root/flow/kit/rc.tcl
+  # Use the level's own fitted layer RC where it has one
+  set rc $::root/flow/$::env(FLOW_LEVEL)/rc.tcl
+  if {![file exists $rc]} { set rc $::root/flow/kit/rc.tcl }
+  source $rc
   set_dont_use $::dont_use_cells
 }
 
