@@ -16,7 +16,9 @@ signed off**, because the top `regen_top` has no passing sign-off run. In route-
 placed again with its macro pairs against the spine's edges, which removed route-6's routing
 hotspot over the path table, and its detailed route reached zero violations. Its last figures
 with a full sign-off run are still route-6's (commit `cebec96`, stages run outside make). Each
-figure below names its run, and `runs/route-7.rst` holds the latest record.
+figure below names its run, and `runs/route-7.rst` holds the latest record. Since route-7 the
+flow reads layer RC values fitted on route-7's routed nets (commit `0f9cb56`), so `make signoff`
+at the current commit rebuilds both levels, and no run has used those values yet.
 
 ![regen_part after routing](runs/route-7-regen_part.png)
 
@@ -44,7 +46,7 @@ Route-7 moves each pair against the spine's edges.
 | Static IR drop | 3% a rail (1.5% each level) | `regen_part` worst pin 0.10%; `regen_top` passes (average 1.78 mV, static, typical corner), its worst pin not yet recorded | route-7, route-6, `scripts/ir_budget.py` |
 | Flat timing | every mode and corner | `regen_part` passes (setup +0.229 ns, hold +0.026 ns); across the hierarchy fails (setup -0.242 ns, hold -0.077 ns at the slow corner, route-6 top with route-5 partitions), nominal parasitics at every corner | route-7, route-6, `scripts/flat_timing.sh` |
 | Idle power | at most 15% of full load | 8.55% on the final netlists with their parasitics (5.01% on the synthesized ones) | route-6 top and route-5 partition, `scripts/idle_power.sh final` |
-| Layer RC | within 5% of extraction | `regen_part` Metal3 capacitance 9.2% and Metal5 5.1% over on single-layer nets (missed); `regen_top` Metal2 14.9% and Metal3 6.9% over (missed) | route-7, route-6, `scripts/layer_rc.sh` |
+| Layer RC | within 5% of extraction | with the kit's values, `regen_part` Metal3 capacitance 9.2% and Metal5 5.1% over on single-layer nets, `regen_top` Metal2 13.0% over and Metal4 10.5% under (missed); fitted values now in the flow, not yet confirmed | route-7, `scripts/layer_rc.sh` |
 | Stage margins | within 0.3 ns of sign-off, never above | `regen_part` passes (gaps 0.179, 0.231 and 0.177 ns); `regen_top` fails, every stage above its sign-off -0.589 ns | route-7, route-6, `scripts/stage_margins.py` |
 | DRC, LVS | clean | `regen_part` clean; `regen_top` LVS open (2 shorts), DRC 3 Metal5 spacing markers (route-6); the route-7 top routes to 0 router markers before its antenna rounds | route-7, route-6 |
 
