@@ -25,11 +25,11 @@ at the current commit rebuilds both levels, and no run has used those values yet
 The picture is the routed partition of run route-7: the four SRAMs in two facing pairs on the
 west, their channels, and the logic toward the port corner at the bottom right.
 
-![regen_top after routing](runs/route-6-regen_top.png)
+![regen_top after routing](runs/route-7-regen_top.png)
 
-The routed top of run route-6: the four partitions, the spine between them with the symbol
-buffers on the west and the context and path tables on the east, and the top's logic between.
-Route-7 moves each pair against the spine's edges.
+The routed top of run route-7 with the partitions' layouts merged in: the four partitions, the
+spine between them with the symbol buffers on the west and the context and path tables on the
+east, each pair against the spine's edges, and the top's logic in the channels between.
 
 | Target | Specification | Measured | Source |
 | --- | --- | --- | --- |
