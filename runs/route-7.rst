@@ -134,14 +134,75 @@ least-squares fit over all nets gives +19.7%, +4.6%, -11.8% and +1.8%. The fitte
 top passes the check on the data it came from, and the partition's fitted set does not (Metal2
 -9.5% and Metal4 -9.8% on single-layer nets).
 
+Sign-off of the top
+~~~~~~~~~~~~~~~~~~~
+
+``signoff run signoff/regen_top.toml -j 14`` on the final database. The items that route-6 left
+open for routing, antenna, LVS, macros and structure now pass, and the run fails on their
+open-item rows only because those rows have gone stale. The lines that still fail:
+
+.. code-block:: text
+
+   fail setup/func/slow_1p08V_125C: -0.14479 ns (at least 0), u_chipsynth/g_lane[0].u_lane.run$_DFFE_PN0P_/Q
+        to u_chipsynth/fetch_address[34]$_DFFE_PP_/D; 5 of 20789 endpoints miss
+   fail hold/func/fast_1p32V_m40C: -0.003145 ns (at least 0); 2 of 20785 endpoints miss
+   fail slew/func/slow_1p08V_125C: 19 pins over; worst u_chipsynth/_40561_/A1 1.311 ns (at most 1)
+   fail slew/func/typ_1p20V_25C: 198.05 ps (at most 150), u_ctrl/window_start$_DFF_PN0_/CLK; 51 of 9924 pins over
+   fail registers: 926 of 9888 registers' next states differ from the RTL
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - route-6
+     - route-7
+   * - setup, slow corner
+     - -0.589 ns, 5 endpoints
+     - -0.145 ns, 5 endpoints
+   * - hold, fast corner
+     - -0.024 ns, 4 endpoints
+     - -0.003 ns, 2 endpoints
+   * - slew misses, slow corner
+     - 125
+     - 19
+   * - clock slew, typical corner
+     - 322 ps, 53 pins
+     - 198 ps, 51 pins
+   * - router markers and shorts
+     - 95 and 14
+     - 0 and 0
+   * - LVS
+     - 2 shorts
+     - clean
+   * - antenna nets
+     - 7
+     - 0
+   * - worst static drop, VDD and VSS
+     - average 1.78 mV
+     - 0.269% and 0.530%
+
+The RTL comparison still reads 926 registers, 846 of them unmatched by name (the lanes'
+``fetch_address``, ``fetch_channel`` and ``code`` registers), with no short left in the layout.
+Route-6's record put that miss on the shorts, which was wrong. The stage that renames or merges
+those registers is not found yet.
+
+The worst setup path runs through about 30 logic levels of the lanes' fetch-address logic,
+which makes it the case for re-pipelining that the plan foresaw. The clock path of the reset
+synchronizer shows 30 delay buffers in a row at the root, the builder's balancing of the free
+tree against the gated ones.
+
+Own scripts on route-7, with nominal parasitics at every corner for flat timing: the partition
+passes flat in both modes (setup +0.229 ns, hold +0.026 ns), and the top across the hierarchy
+passes at the slow and typical corners (setup +0.025 ns, hold +0.058 ns at slow) but fails hold
+at the fast corner by -0.035 ns. The IR budget passes (sums of 0.373% on VDD and 0.620% on VSS
+against 3%). Stage margins fail at the top, every stage reading above the sign-off -0.145 ns.
+
 What was not run
 ~~~~~~~~~~~~~~~~
 
-The top's final stage and its sign-off run had not ended when this record was written, so the
-top's sign-off figures, flat timing across the hierarchy, idle power on the final netlists and
-the IR budget of both levels are not in it. The clock tree is the builder's, with the root
-gates moved, and its latency of 4.45 ns is still far from the 3 ns that a designed trunk should
-give.
+The top's DRC had not ended when this record was committed, and idle power was not run on the
+route-7 netlists. The clock tree is the builder's, with the root gates moved, and its latency
+of 4.45 ns is still far from the 3 ns that a designed trunk should give.
 
 CI passed from a clean clone of ``f43cf96`` in about 16 minutes with the top's route running
 beside it.

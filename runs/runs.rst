@@ -206,3 +206,14 @@ and DRC figures exist only from the stages that produce them.
      - not run
      - -
      - :doc:`route-7`
+   * - route-7
+     - ``0297bac``, make
+     - ``regen_top``
+     - sign-off, one ECO round
+     - -0.145
+     - -0.429
+     - -0.003 (fast)
+     - 0
+     - 0 router markers, DRC not ended
+     -
+     - :doc:`route-7`

@@ -12,13 +12,15 @@ with four placed copies of one hardened partition (`regen_part`) that hold the c
 The partition `regen_part` is **signed off**: the sign-off command gives `SIGNOFF PASS regen_part`
 on the layout of run route-7 (flow of commit `0297bac`, built by `make part-final` from an empty
 `build/`), and its figures are recorded in `runs/signoff.csv`. The block as a whole is **not
-signed off**, because the top `regen_top` has no passing sign-off run. In route-7 the top was
-placed again with its macro pairs against the spine's edges, which removed route-6's routing
-hotspot over the path table, and its detailed route reached zero violations. Its last figures
-with a full sign-off run are still route-6's (commit `cebec96`, stages run outside make). Each
-figure below names its run, and `runs/route-7.rst` holds the latest record. Since route-7 the
-flow reads layer RC values fitted on route-7's routed nets (commit `0f9cb56`), so `make signoff`
-at the current commit rebuilds both levels, and no run has used those values yet.
+signed off**. The top `regen_top` of route-7 (same flow, `make top-final`) has its macro pairs
+against the spine's edges, which removed route-6's routing hotspot over the path table: it
+routes to zero violations with its antenna rounds and one ECO round, and its sign-off run passes
+routing, antenna, LVS, macros, structure, IR, power, gate simulation and equivalence. It fails on
+setup (-0.145 ns on 5 lane endpoints), hold (-0.003 ns), 19 slew misses, clock slew (198 ps
+against 150 ps) and the RTL comparison of 926 lane registers, and its DRC run had not ended at
+this commit. Each figure below names its run, and `runs/route-7.rst` holds the record. Since
+route-7 the flow reads layer RC values fitted on route-7's routed nets (commit `0f9cb56`), so
+`make signoff` at the current commit rebuilds both levels, and no run has used those values yet.
 
 ![regen_part after routing](runs/route-7-regen_part.png)
 
@@ -33,7 +35,7 @@ east, each pair against the spine's edges, and the top's logic in the channels b
 
 | Target | Specification | Measured | Source |
 | --- | --- | --- | --- |
-| Core clock | 115.2 MHz (8.6805 ns), setup at 1.08 V, 125 C, 5% OCV, 0.26 ns uncertainty | `regen_part` setup slack +0.247 ns in its passing sign-off run; `regen_top` -0.589 ns in its sign-off run (5 endpoints, no ECO round) | route-7, route-6 |
+| Core clock | 115.2 MHz (8.6805 ns), setup at 1.08 V, 125 C, 5% OCV, 0.26 ns uncertainty | `regen_part` setup slack +0.247 ns in its passing sign-off run; `regen_top` -0.145 ns (5 endpoints in the chip synthesizer lanes) | route-7 |
 | Sustained rate | at least 6 chip updates a cycle over 60 streams | 7.80 (122,880 updates in 15,757 cycles), `UPD_QUEUE_DEPTH` 4 | bench `workload`, commit `8a550f8` |
 | Write latency | at most 6 edges from the `upd_` pins | 5, for every update | formal proof, `make prove` |
 | Cells | about 15,000 a partition and 15,000 of the top's own | 10,995 in the partition (the sign-off count) and 40,067 at the top without buffers and ties, after synthesis | route-5, placement-2 |
@@ -41,14 +43,14 @@ east, each pair against the spine's edges, and the top's logic in the channels b
 | SRAMs | 20 | 20 | synthesis |
 | Partition floorplan | 1.4:1 at 52% starting utilization | 1.400:1 core, 52.0% planned, 56.16% routed | route-7, `scripts/check_floorplan.tcl` |
 | Channels between partitions | at most 40 um | 20.16 um | placement-2 |
-| Hold | slow and fast corners | `regen_part` +0.047 ns; `regen_top` -0.024 ns at the fast corner (4 endpoints) | route-7, route-6 |
-| Electrical | Liberty and SDC slew, capacitance and fanout limits | `regen_part` no miss (13 SRAM input slew misses in route-5); `regen_top` 125 slew misses at the slow corner, worst 1.245 ns against 1 ns | route-7, route-6 |
-| Static IR drop | 3% a rail (1.5% each level) | `regen_part` worst pin 0.10%; `regen_top` passes (average 1.78 mV, static, typical corner), its worst pin not yet recorded | route-7, route-6, `scripts/ir_budget.py` |
-| Flat timing | every mode and corner | `regen_part` passes (setup +0.229 ns, hold +0.026 ns); across the hierarchy fails (setup -0.242 ns, hold -0.077 ns at the slow corner, route-6 top with route-5 partitions), nominal parasitics at every corner | route-7, route-6, `scripts/flat_timing.sh` |
+| Hold | slow and fast corners | `regen_part` +0.047 ns; `regen_top` -0.003 ns at the fast corner (2 endpoints) | route-7 |
+| Electrical | Liberty and SDC slew, capacitance and fanout limits | `regen_part` no miss (13 SRAM input slew misses in route-5); `regen_top` 19 slew misses at the slow corner, worst 1.311 ns against 1 ns, and clock slew 198 ps against 150 ps at the typical corner | route-7 |
+| Static IR drop | 3% a rail (1.5% each level) | worst pin, typical corner: `regen_part` 0.10% (VDD) and 0.09% (VSS), `regen_top` 0.27% and 0.53%, sums 0.37% and 0.62% | route-7, `scripts/ir_budget.py` |
+| Flat timing | every mode and corner | `regen_part` passes (setup +0.229 ns, hold +0.026 ns); across the hierarchy passes at slow and typical (setup +0.025 ns) and fails hold at the fast corner by -0.035 ns, nominal parasitics at every corner | route-7, `scripts/flat_timing.sh` |
 | Idle power | at most 15% of full load | 8.55% on the final netlists with their parasitics (5.01% on the synthesized ones) | route-6 top and route-5 partition, `scripts/idle_power.sh final` |
 | Layer RC | within 5% of extraction | with the kit's values, `regen_part` Metal3 capacitance 9.2% and Metal5 5.1% over on single-layer nets, `regen_top` Metal2 13.0% over and Metal4 10.5% under (missed); fitted values now in the flow, not yet confirmed | route-7, `scripts/layer_rc.sh` |
-| Stage margins | within 0.3 ns of sign-off, never above | `regen_part` passes (gaps 0.179, 0.231 and 0.177 ns); `regen_top` fails, every stage above its sign-off -0.589 ns | route-7, route-6, `scripts/stage_margins.py` |
-| DRC, LVS | clean | `regen_part` clean; `regen_top` LVS open (2 shorts), DRC 3 Metal5 spacing markers (route-6); the route-7 top routes to 0 router markers before its antenna rounds | route-7, route-6 |
+| Stage margins | within 0.3 ns of sign-off, never above | `regen_part` passes (gaps 0.179, 0.231 and 0.177 ns); `regen_top` fails, every stage above its sign-off -0.145 ns | route-7, `scripts/stage_margins.py` |
+| DRC, LVS | clean | `regen_part` clean; `regen_top` routing, antenna and LVS clean, DRC run not ended at this commit | route-7 |
 
 The figures come from the runs named in the last column, recorded in `runs/`. The top's route-5
 figures come from its stage scripts run one after another outside make, with the flow of the
