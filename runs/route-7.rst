@@ -204,5 +204,4 @@ The top's DRC had not ended when this record was committed, and idle power was n
 route-7 netlists. The clock tree is the builder's, with the root gates moved, and its latency
 of 4.45 ns is still far from the 3 ns that a designed trunk should give.
 
-CI passed from a clean clone of ``f43cf96`` in about 16 minutes with the top's route running
-beside it.
+CI passed from clean clones of ``f43cf96`` and ``1ac02c6`` (the latter with the fitted layer RC), each in about 15 minutes beside the running layout jobs.
