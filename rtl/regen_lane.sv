@@ -76,6 +76,7 @@ module regen_lane (
   logic [7:0]  branch;
   logic [8:0]  base [CHANNELS];
   logic [5:0]  fetch_half [CHANNELS];
+  logic [8:0]  channel_address [CHANNELS];
   logic [1:0]  requested [CHANNELS];
   logic [1:0]  present [CHANNELS];
   logic [63:0] symbols [CHANNELS];
@@ -245,7 +246,7 @@ module regen_lane (
 
   always_ff @(posedge clk) begin
     if (request_load) begin
-      fetch_address <= base[want_channel] + 9'(fetch_half[want_channel][5:1]);
+      fetch_address <= channel_address[want_channel];
       fetch_channel <= want_channel;
       fetch_slot <= fetch_half[want_channel][0];
       fetch_generation <= generation;
@@ -268,6 +269,8 @@ module regen_lane (
   end
 
   // Half-word counters of each channel
+  logic [5:0] start_half [CHANNELS];
+  logic [5:0] following_half [CHANNELS];
   logic [7:0] channel_cross;
   logic [7:0] channel_request;
   logic [7:0] channel_return;
@@ -299,12 +302,32 @@ module regen_lane (
     end
   end
 
+  always_comb begin
+    for (int c = 0; c < CHANNELS; c++) begin
+      start_half[c] = 6'(start_position >> (4'(next_sf_log[c]) + 4'd6));
+      following_half[c] = fetch_half[c] + 6'd1;
+    end
+  end
+
   always_ff @(posedge clk) begin
     for (int c = 0; c < CHANNELS; c++) begin
       if (swap) begin
-        fetch_half[c] <= 6'(start_position >> (4'(next_sf_log[c]) + 4'd6));
+        fetch_half[c] <= start_half[c];
       end else if (channel_request[c]) begin
-        fetch_half[c] <= fetch_half[c] + 6'd1;
+        fetch_half[c] <= following_half[c];
+      end
+    end
+  end
+
+  // Keep each channel's next symbol address ready
+  // The sum of base and half-word index is registered per channel and moves
+  // with the counter, so the request path only selects it.
+  always_ff @(posedge clk) begin
+    for (int c = 0; c < CHANNELS; c++) begin
+      if (swap) begin
+        channel_address[c] <= next_base[c] + 9'(start_half[c][5:1]);
+      end else if (channel_request[c]) begin
+        channel_address[c] <= base[c] + 9'(following_half[c][5:1]);
       end
     end
   end
