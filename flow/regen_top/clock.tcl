@@ -42,3 +42,8 @@ set balanced_clocks {{clk axi_clk}}
 # 2.9 mm spine after the gate and the registers were clocked 4.65 to 4.78 ns
 # after the pin at the slow corner.
 set root_gates_at_sinks 1
+
+# Buffer registers that lie over 250 um from their tree buffer
+# Route-7 left free registers of u_ctrl and u_issuer on leaf nets 1 mm wide,
+# and 51 clock pins read up to 198 ps of slew against the 150 ps limit.
+set clock_leaf_reach 250

@@ -5,14 +5,18 @@
 # above nominal, and its coupling adds to the long spine buses.
 set eco_slew_margin 20
 
-# Repair hold at both corners with a small margin
-set eco_hold_margin 0.03
+# Repair hold at both corners with 0.06 ns of margin
+# Route-7 repaired to 0.03 ns and read -0.003 ns at sign-off and -0.035 ns
+# in flat timing, both at the fast corner.
+set eco_hold_margin 0.06
 
-# Repair setup to 0.1 ns above the nominal extraction
-# Sign-off times the slow corner with the rules' maximum RC.
-set eco_setup_margin 0.1
+# Repair setup to 0.25 ns above the nominal extraction
+# Sign-off times the slow corner with the rules' maximum RC. Route-7 repaired
+# to 0.1 ns here and read -0.145 ns at sign-off.
+set eco_setup_margin 0.25
 
-# Repair in one round
-# Global route's estimate leaves out coupling on the long spine buses, and
-# route-6 read -0.589 ns at sign-off against +0.129 ns at global route.
-set eco_rounds 1
+# Repair in two rounds
+# The nets that a round routes again can break slew limits of their own.
+# Route-7's one round left 19 slew misses at sign-off, the worst (1.31 ns)
+# on a pin that the round had not reported.
+set eco_rounds 2

@@ -177,6 +177,57 @@ foreach net [$block getNets] {
   }
   log_step "clock net [$net getName] split into $groups groups of [llength $loads] loads"
 }
+
+# Buffer the loads that lie far from their tree buffer, where the level asks for it
+# The tree's upper levels can leave a few free registers on a branch far from
+# its buffer, and the wire alone then breaks the clock slew limit at their
+# pins. Each group of far registers gets a buffer at its middle, and the wire
+# back to the driver gets another buffer every reach. Tree buffers on the net
+# are left alone, so that the trunk keeps its balance.
+if {[info exists clock_leaf_reach]} {
+  set reach [expr {$clock_leaf_reach * $dbu}]
+  set far_count 0
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK" || [string match clock_far_* [$net getName]]} continue
+    set driver [driver_of $net]
+    if {$driver eq "" || [[$driver getMaster] getName] ni [concat $clock_buffers $clock_gates]} continue
+    lassign [$driver getLocation] driver_x driver_y
+    set far {}
+    foreach term [$net getITerms] {
+      if {[$term isOutputSignal] || [[[$term getInst] getMaster] getName] in [concat $clock_buffers $clock_gates]} continue
+      lassign [[$term getInst] getLocation] x y
+      if {abs($x - $driver_x) + abs($y - $driver_y) > $reach} { lappend far [list $x $y $term] }
+    }
+    while {[llength $far] > 0} {
+      lassign [lindex $far 0] seed_x seed_y
+      set group {}
+      set rest {}
+      foreach entry $far {
+        lassign $entry x y term
+        if {abs($x - $seed_x) + abs($y - $seed_y) <= $reach / 2 && [llength $group] < $clock_tree_cluster_size} {
+          lappend group $entry
+        } else {
+          lappend rest $entry
+        }
+      }
+      set far $rest
+      set x [expr {[tcl::mathop::+ {*}[lmap entry $group { lindex $entry 0 }]] / double([llength $group])}]
+      set y [expr {[tcl::mathop::+ {*}[lmap entry $group { lindex $entry 1 }]] / double([llength $group])}]
+      set buffer [add_clock_buffer clock_far_$far_count sg13g2_buf_8 $net [lmap entry $group { lindex $entry 2 }] \
+        [expr {$x / $dbu}] [expr {$y / $dbu}]]
+      incr far_count
+      while {abs($x - $driver_x) + abs($y - $driver_y) > $reach} {
+        set span [expr {abs($x - $driver_x) + abs($y - $driver_y)}]
+        set x [expr {$x + ($driver_x - $x) * $reach / $span}]
+        set y [expr {$y + ($driver_y - $y) * $reach / $span}]
+        set buffer [add_clock_buffer clock_far_$far_count sg13g2_buf_8 $net [list [$buffer findITerm A]] \
+          [expr {$x / $dbu}] [expr {$y / $dbu}]]
+        incr far_count
+      }
+    }
+  }
+  log_step "$far_count buffers added on long tree nets"
+}
 estimate_parasitics -placement
 
 # Hang each SRAM and partition on the tree net whose arrival, plus one buffer, is its advance ahead of its capture registers
