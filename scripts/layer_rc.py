@@ -8,8 +8,8 @@ import sys
 
 TOLERANCE = 0.05
 JUDGED_SHARE = 0.05
-ALONE_NETS = 20
-ALONE_MICRONS = 2000.0
+SUPPORT = 0.02
+VIA_FLOOR = 1000
 FIXED_COLUMNS = ["layer", "kind", "signal", "clock", "fit_r", "fit_r_error", "fit_c", "fit_c_error",
                  "alone_nets", "alone_r", "alone_c"]
 KINDS = ("horizontal", "vertical", "cut")
@@ -120,6 +120,42 @@ def ratio(numerator, denominator):
     return numerator / denominator if denominator > 0 else math.nan
 
 
+def cell(value, width, form):
+    return f"{value:>{width}{form}}" if value is not None and math.isfinite(value) else f"{'-':>{width}}"
+
+
+# Check that a fit is positive and its standard error small
+def determined(value, error):
+    return value is not None and error is not None and value > 0 and error <= SUPPORT * value
+
+
+# Judge one fitted value against the flow's
+def judge(layer, quantity, value, error, flow, failures):
+    if value is None or error is None:
+        failures.append(f"{layer} {quantity} is not determined: the table holds no fit")
+        return False
+    if value <= 0:
+        failures.append(f"{layer} {quantity} is not determined: the fit reads {value:.4g}")
+        return False
+    if not determined(value, error):
+        failures.append(f"{layer} {quantity} is not determined: the fit's standard error is {error / value:.1%}"
+                        f" of its value, over {SUPPORT:.0%}")
+        return False
+    deviation = ratio(value, flow) - 1
+    if not abs(deviation) <= TOLERANCE:
+        failures.append(f"{layer} {quantity} extracts {deviation * 100:+.1f}% from the flow's value")
+        return False
+    return True
+
+
+# Format a fit as its ratio to the flow's value and its relative error
+def fit_cells(value, error, flow):
+    if value is None:
+        return f"{'-':>7} {'-':>6}"
+    relative = error / abs(value) if error is not None and value != 0 else None
+    return f"{cell(ratio(value, flow), 7, '.3f')} {cell(relative, 6, '.1%')}"
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("table", type=pathlib.Path, help="layer_rc.csv of a level")
@@ -138,53 +174,57 @@ def main():
         if layer not in via_r:
             fail(f"{arguments.settings} has no resistance for {layer}")
 
-    # Tabulate each layer
-    # A layer that carries 5% of the wire is judged on its nets that run 90%
-    # on it and are 50 um long or more, by total extracted over total
-    # predicted. The flow's via resistance is taken off the extracted R, so
-    # that R compares wire alone. A layer needs 20 such nets and 2000 um of
-    # their wire.
+    # Judge each layer on its least-squares fit
+    # The flow predicts mixed nets from per-layer values, so the fit over all
+    # nets is the judged figure. Nets that run on one layer alone are shown
+    # but not judged, because on a partition they read up to 10% below the fit.
     total = sum(table[layer]["signal"] + table[layer]["clock"] for layer in wires)
     if total <= 0:
         fail(f"{arguments.table} holds no wire")
+    say(f"judging the fitted R and C of every layer with {JUDGED_SHARE:.0%} of the wire and the fitted R of every via layer"
+        f" with {VIA_FLOOR} vias, each to within {TOLERANCE:.0%} of the flow's value at a standard error of {SUPPORT:.0%} or less")
     failures = []
     print()
-    print(f"{'layer':<10} {'wire_um':>9} {'share':>6} {'nets':>5} {'nets_um':>8} {'R_flow':>8} {'R_ratio':>8} {'R_fit':>8}"
-          f" {'C_flow':>8} {'C_ratio':>8} {'C_fit':>8}  verdict")
+    print(f"{'layer':<10} {'wire_um':>9} {'share':>6} {'R_flow':>8} {'R_fit':>7} {'error':>6} {'C_flow':>8} {'C_fit':>7} {'error':>6}"
+          f" {'nets':>5} {'R_alone':>7} {'C_alone':>7}  verdict")
     for layer in wires:
         entry = table[layer]
-        alone = entry["alone"]
         microns = entry["signal"] + entry["clock"]
         share = microns / total
-        count = int(entry["alone_nets"])
-        alone_microns = sum(alone[name] for name in wires)
-        r_flow = sum(alone[name] * layer_rc[name][0] for name in wires)
-        c_flow = sum(alone[name] * layer_rc[name][1] for name in wires)
-        via_ohms = sum(alone[name] * via_r[name] for name in cuts)
-        r_ratio = ratio(entry["alone_r"] - via_ohms, r_flow)
-        c_ratio = ratio(entry["alone_c"], c_flow)
+        flow_r, flow_c = layer_rc[layer]
         if share < JUDGED_SHARE:
             verdict = "not judged"
-        elif count < ALONE_NETS or alone_microns < ALONE_MICRONS:
-            verdict = "FAIL"
-            failures.append(f"{layer} carries {share:.0%} of the wire but only {count} nets ({alone_microns:.0f} um) run on it alone")
         else:
-            verdict = "pass"
-            for kind, value in (("R", r_ratio), ("C", c_ratio)):
-                if not abs(value - 1) <= TOLERANCE:
-                    verdict = "FAIL"
-                    failures.append(f"{layer} {kind} extracts {(value - 1) * 100:+.1f}% from the flow's value")
-        r_fit = ratio(entry["fit_r"], layer_rc[layer][0]) if entry["fit_r"] is not None else math.nan
-        c_fit = ratio(entry["fit_c"], layer_rc[layer][1]) if entry["fit_c"] is not None else math.nan
-        print(f"{layer:<10} {microns:>9.0f} {share:>6.1%} {count:>5d} {alone_microns:>8.0f} {layer_rc[layer][0]:>8.4f}"
-              f" {r_ratio:>8.3f} {r_fit:>8.3f} {layer_rc[layer][1]:>8.4f} {c_ratio:>8.3f} {c_fit:>8.3f}  {verdict}")
+            good = [judge(layer, quantity, entry[f"fit_{quantity.lower()}"], entry[f"fit_{quantity.lower()}_error"], flow, failures)
+                    for quantity, flow in (("R", flow_r), ("C", flow_c))]
+            verdict = "pass" if all(good) else "FAIL"
+
+        # Set the nets on the layer alone against the flow, less its via R
+        alone = entry["alone"]
+        r_predicted = sum(alone[name] * layer_rc[name][0] for name in wires)
+        c_predicted = sum(alone[name] * layer_rc[name][1] for name in wires)
+        via_ohms = sum(alone[name] * via_r[name] for name in cuts)
+        r_alone = ratio(entry["alone_r"] - via_ohms, r_predicted)
+        c_alone = ratio(entry["alone_c"], c_predicted)
+        print(f"{layer:<10} {microns:>9.0f} {share:>6.1%} {flow_r:>8.4f} {fit_cells(entry['fit_r'], entry['fit_r_error'], flow_r)}"
+              f" {flow_c:>8.4f} {fit_cells(entry['fit_c'], entry['fit_c_error'], flow_c)} {int(entry['alone_nets']):>5d}"
+              f" {cell(r_alone, 7, '.3f')} {cell(c_alone, 7, '.3f')}  {verdict}")
+
+    # Judge via R only where the fit and the count support it
     for layer in cuts:
         entry = table[layer]
-        fitted = ratio(entry["fit_r"], via_r[layer]) if entry["fit_r"] is not None else math.nan
-        print(f"{layer:<10} {entry['signal'] + entry['clock']:>9.0f} {'vias':>6} {'':>5} {'':>8} {via_r[layer]:>8.2f} {'':>8} {fitted:>8.3f}")
-    print("R_flow is in ohm/um, or ohm per cut for vias, and C_flow in fF/um. A ratio is extracted over the flow's value,")
-    print("R_ratio and C_ratio on the nets that run on the layer alone (judged), R_fit and C_fit by least squares over all")
-    print("nets (not judged).")
+        count = entry["signal"] + entry["clock"]
+        if count < VIA_FLOOR or not determined(entry["fit_r"], entry["fit_r_error"]):
+            verdict = "not judged"
+        elif judge(layer, "R", entry["fit_r"], entry["fit_r_error"], via_r[layer], failures):
+            verdict = "pass"
+        else:
+            verdict = "FAIL"
+        print(f"{layer:<10} {count:>9.0f} {'vias':>6} {via_r[layer]:>8.2f} {fit_cells(entry['fit_r'], entry['fit_r_error'], via_r[layer])}"
+              f" {'':>8} {'':>7} {'':>6} {'':>5} {'':>7} {'':>7}  {verdict}")
+    print("R_flow is in ohm/um, or ohm per cut for vias, and C_flow in fF/um. R_fit and C_fit are the least-squares values")
+    print("over all nets divided by the flow's, with the fit's standard error over its value (judged). R_alone and C_alone")
+    print("are extracted over predicted on the nets that run on the layer alone (not judged).")
 
     # Compare the estimate before routing
     # set_wire_rc gives every horizontal layer one value and every vertical
@@ -216,8 +256,8 @@ def main():
     for failure in failures:
         say(f"FAIL: {failure}")
     if failures:
-        fail(f"{len(failures)} layer figures are off by more than {TOLERANCE:.0%} or unmeasured")
-    say(f"every judged layer within {TOLERANCE:.0%} of extraction")
+        fail(f"{len(failures)} fitted layer figures are off by more than {TOLERANCE:.0%} or not determined")
+    say(f"every judged layer's fit within {TOLERANCE:.0%} of the flow's value")
 
 
 if __name__ == "__main__":

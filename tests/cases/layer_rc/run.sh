@@ -41,21 +41,30 @@ measure_routed() {
 
 # Derive bad tables and settings from the fixed ones
 awk -F, -v OFS=, '$1 == "Metal3" { $11 = "n/a" } 1' $cases/table.csv >"$scratch/unparsed.csv"
-awk -F, -v OFS=, '$1 == "Metal5" { $9 = 12 } 1' $cases/table.csv >"$scratch/sparse.csv"
+awk -F, -v OFS=, '$1 == "Metal5" { $8 = 0.00511476 } 1' $cases/table.csv >"$scratch/loose.csv"
+awk -F, -v OFS=, '$1 == "Metal4" { $7 = 0.174203 } 1' $cases/table.csv >"$scratch/metal4_high.csv"
+awk -F, -v OFS=, '$1 == "Metal2" { $11 = $11 * 0.9 } $1 == "Metal5" { $9 = 12 } 1' $cases/table.csv >"$scratch/alone_off.csv"
 sed '/-layer Metal3 /s/-capacitance [^ ]*/-capacitance 1.64000e-04/' $cases/rc_extracted.tcl >"$scratch/metal3_low.tcl"
+sed '/-via Via2 /s/-resistance [^ ]*/-resistance 2.15000e-02/' $cases/rc_extracted.tcl >"$scratch/via2_high.tcl"
 
 expect_failure unparsed_settings "unparsed line: set_layer_rc -corner slow" \
   scripts/layer_rc.py $cases/table.csv $cases/rc_unparsed.tcl
 expect_failure unparsed_table "unparsed alone_c 'n/a' of Metal3" \
   scripts/layer_rc.py "$scratch/unparsed.csv" $cases/rc_extracted.tcl
-expect_failure flow_values "Metal3 C extracts +" \
+expect_failure flow_values "Metal3 C extracts +10.9% from the flow's value" \
   scripts/layer_rc.py $cases/table.csv "$scratch/metal3_low.tcl"
-expect_failure few_alone_nets "Metal5 carries 7% of the wire but only 12 nets" \
-  scripts/layer_rc.py "$scratch/sparse.csv" $cases/rc_extracted.tcl
+expect_failure loose_fit "Metal5 C is not determined: the fit's standard error is 3.0% of its value" \
+  scripts/layer_rc.py "$scratch/loose.csv" $cases/rc_extracted.tcl
+expect_failure fitted_c_off "Metal4 C extracts +8.0% from the flow's value" \
+  scripts/layer_rc.py "$scratch/metal4_high.csv" $cases/rc_extracted.tcl
+expect_failure via_values "Via2 R extracts -6.0% from the flow's value" \
+  scripts/layer_rc.py $cases/table.csv "$scratch/via2_high.tcl"
 expect_failure calibrate_unparsed "unparsed alone_c 'n/a' of Metal3" \
   scripts/rc_calibrate.py "$scratch/unparsed.csv" --kit $cases/rc_extracted.tcl --run case --out "$scratch/unparsed_rc.tcl"
 expect_pass extracted_values \
   scripts/layer_rc.py $cases/table.csv $cases/rc_extracted.tcl
+expect_pass alone_nets_not_judged \
+  scripts/layer_rc.py "$scratch/alone_off.csv" $cases/rc_extracted.tcl
 expect_pass calibrated_values calibrate_table
 
 # Measure a routed partition, and fail on broken extraction
