@@ -101,7 +101,12 @@ place_pair $tables [expr {$site_width * floor(($core_right - $table_width) / $si
 
 # Remove rows under the partitions and macros
 # The halo clears the channels between partitions, which carry wires only.
-cut_rows -halo_width_x [expr {[sites_up $partition_gap] / 2}] -halo_width_y 1.0
+# Across the macros' edges it must cover the 1.8 um NWell space of NW.b1,
+# the cells' 0.39 um NWell overhang and the macros' 0.225 um GDS overhang,
+# because the DRC of route-7 found row cells' NWell 1.05 to 1.79 um from
+# the SRAMs' edge wells and read them as separate nets. At 2.5 um the row
+# above each macro goes.
+cut_rows -halo_width_x [expr {[sites_up $partition_gap] / 2}] -halo_width_y 2.5
 
 # Put control, symbols, strobe, clocks, resets and test pins on the west edge and the canceller on the east
 # The pins face the channels between the macros of each pair, because the

@@ -6,6 +6,11 @@ set blocks {regen_part}
 set keep_instances {u_ctrl u_chipsynth u_issuer}
 set clock_period 8.6805
 
+# Synthesis
+# The lanes' descriptor arrays are mapped to registers of their own, so that
+# the netlist keeps the RTL's register names.
+set map_register_arrays 1
+
 # Constraints
 set excused_endpoints {}
 

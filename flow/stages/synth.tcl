@@ -16,6 +16,18 @@ foreach block $blocks { read_liberty -lib [block_liberty $block slow] }
 read_slang -D SYNTHESIS --ignore-assertions --keep-hierarchy --top $design {*}$::env(FLOW_RTL)
 hierarchy -check -top $design
 
+# Map register arrays to plain registers, where the level asks for it
+# Left to synth, an array becomes a memory whose words are widened and named
+# after the memory (the lanes' gain[0][8] held gain[1][0]), and the netlist's
+# registers then no longer match the RTL's by name. Tcl's own proc shadows
+# the Yosys command of that name.
+if {[info exists map_register_arrays] && $map_register_arrays} {
+  yosys proc
+  memory_collect
+  memory_map
+  opt_clean
+}
+
 # Keep the units that the floorplan places apart
 # Flat synthesis would merge equal registers of units that sit far apart.
 foreach instance $keep_instances {
