@@ -20,3 +20,9 @@ set eco_setup_margin 0.25
 # Route-7's one round left 19 slew misses at sign-off, the worst (1.31 ns)
 # on a pin that the round had not reported.
 set eco_rounds 2
+
+# Size up or buffer the drivers of nets slower than 0.8 ns on the extraction
+# The cells' limit is 1 ns, and route-7's worst sign-off miss, at the rules'
+# maximum RC, was 1.31 ns.
+set eco_upsize_slew_drivers 1
+set eco_upsize_slew_limit 0.8

@@ -43,6 +43,64 @@ proc net_signatures {} {
   return $found
 }
 
+# Size up the drivers of nets that miss a slew limit on the extraction
+# repair_design judges wires by their global routes, which leave out the
+# detours and coupling that make these nets slow, so it leaves them as they
+# are. Nets are judged against a limit below the cells' own, for the sign-off
+# extraction's higher RC. Each driver takes the largest size of its cell up
+# to four times its own, and a driver that has no larger size gets a buffer
+# beside it.
+proc upsize_slew_drivers {name} {
+  set file $::build/${name}_slews.rpt
+  set_max_transition [expr {$::eco_upsize_slew_limit}] [current_design]
+  report_check_types -max_slew -violators > $file
+  read_constraints
+  set stream [open $file]
+  set lines [split [read $stream] \n]
+  close $stream
+  set drivers {}
+  set names {}
+  foreach inst [$::block getInsts] { dict set names [string map {\\ {}} [$inst getName]] $inst }
+  foreach line $lines {
+    if {![regexp {^(\S+)/([^/\s]+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+ \(VIOLATED\)$} $line -> inst_name term_name]} continue
+    if {![dict exists $names $inst_name]} { error "flow: no instance $inst_name in $file" }
+    set inst [dict get $names $inst_name]
+    set net [[$inst findITerm $term_name] getNet]
+    set driver [driver_of $net]
+    if {$driver ne "" && ![dict exists $drivers $driver]} { dict set drivers $driver $net }
+  }
+  set sized 0
+  set buffered 0
+  foreach {driver net} $drivers {
+    if {![regexp {^(sg13g2_\w+)_([0-9]+)$} [[$driver getMaster] getName] -> family size]} continue
+    set best ""
+    foreach larger {2 4 8 16} {
+      if {$larger <= $size || $larger > 4 * $size} continue
+      set master [[ord::get_db] findMaster ${family}_$larger]
+      if {$master ne "NULL" && "${family}_$larger" ni $::dont_use_cells} { set best $master }
+    }
+    if {$best ne ""} {
+      $driver swapMaster $best
+      incr sized
+      continue
+    }
+    set buffer [odb::dbInst_create $::block [[ord::get_db] findMaster sg13g2_buf_4] ${name}_slew_buffer_$buffered]
+    set output [odb::dbNet_create $::block ${name}_slew_net_$buffered]
+    foreach term [$net getITerms] {
+      if {[$term isOutputSignal]} continue
+      $term disconnect
+      $term connect $output
+    }
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm X] connect $output
+    lassign [$driver getLocation] x y
+    if {![place_near $buffer $x $y]} { error "flow: no free site for [$buffer getName]" }
+    $buffer setPlacementStatus PLACED
+    incr buffered
+  }
+  log_step "[expr {[llength $drivers] / 2}] drivers of slow nets: $sized sized up, $buffered buffered"
+}
+
 for {set round 1} {$round <= $eco_rounds} {incr round} {
 
   # Read the extraction of the routed database or of the last round
@@ -56,6 +114,9 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
   report_extracted eco_round$round
   set before [net_signatures]
   set cells_before [llength [$block getInsts]]
+  if {[info exists eco_upsize_slew_drivers] && $eco_upsize_slew_drivers} {
+    upsize_slew_drivers eco_round$round
+  }
 
   # Repair on the extracted parasitics
   global_route -start_incremental
