@@ -7,7 +7,7 @@ port and the symbol stream. A pulse on ``win_strobe`` starts the window. The eng
 tap-weighted chips of every path-antenna stream into a chip buffer of two antennas by 2,048
 chips, and it drains the finished window on the canceller stream while the next window runs.
 
-The RTL that this page describes is frozen at commit ``06a19ff``. A later change to it needs a
+The RTL that this page describes is frozen at commit ``a2e3ee1``. A later change to it needs a
 reason from a report, a review or a failing test.
 
 This page gives every port, register, field and rule that you need to drive the engine and to
@@ -52,26 +52,51 @@ What each reset does:
    * - Event
      - Effect
    * - ``rst_n`` low, ``axi_rst_n`` high
-     - Every core register returns to its reset value. The window in progress, the drain, the
-       pending strobes and the symbol load are abandoned. ``sym_ready`` and ``cnc_valid`` are
-       low. The AXI port accepts no new address while the core is in reset, and it answers an
-       access that it had already accepted with SLVERR and no effect. When ``rst_n`` rises the
-       four partitions clear the whole chip buffer (512 cycles) before ``STATUS.CLEAR_DONE``
-       is set. Table and symbol buffer contents are not cleared, but the symbol load is empty.
+     - Every core register returns to its reset value, so ``IRQ_ENABLE`` and ``PATH_COUNT``
+       read 0 afterwards and ``irq`` falls on the first ``axi_clk`` edge after the core enters
+       reset. The window in progress, the drain, the pending strobes and the symbol load are
+       abandoned. A drain cut short ends without ``cnc_last`` and its remaining words are
+       lost. ``sym_ready`` and ``cnc_valid`` are low. AXI accesses are answered as described
+       below. When ``rst_n`` rises the four partitions clear the whole chip buffer (512
+       cycles) before ``STATUS.CLEAR_DONE`` is set. Table and symbol buffer contents are not
+       cleared, but the symbol load and the staging register are empty.
    * - ``axi_rst_n`` low, ``rst_n`` high
      - The AXI slave and ``irq`` return to idle (``irq`` low, every ready and valid low). The
        core keeps running: windows, drains, strobes and registers are unaffected. An access
-       whose request had reached the core before the reset is completed in the core but its
-       response is lost. An access that had not reached the core has no effect.
+       that the slave had passed to the core is carried out there, but its response is lost.
+       An access that it had not passed has no effect. ``irq`` takes the level of
+       ``IRQ_STATUS`` and ``IRQ_ENABLE`` again on the first ``axi_clk`` edge after the domain
+       leaves reset.
    * - both low
      - As the first row, with the AXI slave idle as in the second.
 
-No port accepts a transfer while the logic behind it is in reset. The AXI slave learns of a core
-reset from the core's synchronizer, so an address that it accepts on the very edge where the core
-enters reset is answered with SLVERR and has no effect, like any access caught by the reset. An
-OKAY response always means that the access took effect, and SLVERR that it had none. The first cycle after a reset
-ends is an ordinary cycle. An AXI address, a symbol word or a strobe presented in that cycle is
-handled as at any later time (a strobe is then held pending until the clear is done).
+No port accepts a transfer while the logic behind it is in reset. A transfer on the edge where
+the core enters reset still takes place: a symbol word or a strobe taken on that edge is lost
+with the load and the pending strobes, and a canceller word transferred on it has been sent.
+
+The core carries out an AXI access only on a ``clk`` edge that falls between two ``axi_clk``
+edges, and only up to the second ``clk`` edge after ``rst_n`` falls. An access that it has
+carried out by then is answered as usual. Every other access that the slave has accepted is
+answered with SLVERR and has no effect. ``AWREADY`` and ``ARREADY`` fall on the ``axi_clk``
+edge at or after the edge where the core enters reset and rise again on the ``axi_clk`` edge at
+or after the edge where it leaves reset. An address can still be accepted on the edge where
+they fall, and it is answered with SLVERR. An OKAY response always means that the access took
+effect, and SLVERR that it had none. You cannot place an access against the reset, so an
+access in flight can get either answer. Read the response, and repeat an access answered with
+SLVERR once the core is out of reset, writing both words of a table entry again.
+
+The slave passes an access to the core on an ``axi_clk`` edge up to the second after
+``axi_rst_n`` falls. The response of every access in flight at an AXI reset is lost, so after
+the reset you must read back or repeat every access that had not been answered, and write both
+words of a table entry again if either word was in flight. An access that the core took can
+still be waiting for the tables when the AXI domain leaves reset. If ``axi_rst_n`` was low for
+less than 5 ``axi_clk`` cycles, present no address in the first ``axi_clk`` cycle after the
+domain leaves reset, because that access could be answered with the response of the old one
+and never be carried out.
+
+Apart from that case the first cycle after a reset ends is an ordinary cycle. A symbol word or a
+strobe presented in that cycle is handled as at any later time (a strobe is then held pending
+until the clear is done), and an AXI address is accepted as soon as its ready is high.
 
 Top-level ports
 ---------------
@@ -208,7 +233,7 @@ Top-level ports
 The AXI port follows AXI4-Lite with 32-bit data. ``AWPROT`` and ``ARPROT`` are not present. The
 slave accepts one write and one read at a time, and when both wait they take turns. An access
 takes at least three ``axi_clk`` cycles from its address to its response, and a table access
-also waits while the sequencer reads the tables. A transfer on a stream port takes place on a
+can also wait while the sequencer reads that table. A transfer on a stream port takes place on a
 rising edge of ``clk`` where valid and ready are both high. A stream source must keep valid and
 data stable until the transfer.
 
@@ -252,8 +277,8 @@ SLVERR by the AXI slave itself and never reaches the core.
      - ``PATH_COUNT``
      - RW
      - 0
-     - Bits 8:0. Number of path entries (0 to 256) of each window that starts from now on.
-       A value above 256 is stored as 256.
+     - Bits 8:0. Number of path entries (0 to 256) of each window that swaps in from now
+       on. A value of 257 to 511 in bits 8:0 is stored as 256, and bits 31:9 are ignored.
    * - ``0x0014``
      - ``SEQ_POSITION``
      - RO
@@ -338,7 +363,10 @@ SLVERR by the AXI slave itself and never reaches the core.
      - ``SATURATION``
      - a window that has just finished had a saturated product or sum
 
-If a bit is set and cleared by the host in the same cycle, it stays set.
+If a bit is set and cleared by the host in the same cycle, it stays set. ``irq`` is registered
+in the core and again in the AXI domain. It changes on the second or third ``clk`` edge after
+``IRQ_STATUS`` or ``IRQ_ENABLE`` changes, always on an ``axi_clk`` edge. After a write to either
+register ``irq`` has its new level one ``axi_clk`` cycle after ``BVALID`` rises.
 
 Table access
 ------------
@@ -348,9 +376,15 @@ steps. A write to the low word (``+0``) is held in a staging register and always
 A write to the high word (``+4``) writes the high word and the staged low word together into the
 entry, and it is the write that the table rule judges. One staging register serves both tables
 and the entry index of a low-word write is not kept, so you must write the low word and then the
-high word of the same entry. A core reset clears the staging register. A read of either word reads the table
-itself, not the staging register. The sequencer has priority on the tables, so an AXI access to
-a table waits while the sequencer reads.
+high word of the same entry. A core reset clears the staging register. A read of either word
+reads the table itself, not the staging register.
+
+The sequencer has priority on each table, and it reads a table for at most eight ``clk`` cycles
+in a row. An AXI access to a table waits for a cycle in which the sequencer does not read that
+table. A write is carried out at the end of the first such cycle that ends on a ``clk`` edge
+between two ``axi_clk`` edges, and a read starts in the first such cycle. A host access and a
+sequencer read therefore never share a cycle. The entry takes the written value on the next
+edge.
 
 The table rule protects the running window. A window is running from its swap until window
 done. While a window is running, a high-word write is refused (SLVERR, no change, ``REFUSED_COUNT``
@@ -362,13 +396,43 @@ counted and ``WRITE_REFUSED`` set) when:
 Outside a running window every table write is accepted. You should therefore write the next
 window's entries behind the sequencer, or after window done.
 
-``CONTEXT_GUARD`` is the context base of the path entry at ``SEQ_POSITION``. It is 0 at the
-swap, is updated each time the sequencer reads a path entry, and becomes 256 when the last entry
-of the window has been read. ``SEQ_POSITION`` moves past entry i only once the last context read
-of entry i has been issued. Path entries at or above the window's count stay protected until
-window done. The guard only protects a window whose path entries follow two
-rules: the entries of one user are adjacent, and context bases never decrease from one entry to
-the next. The host must keep to both.
+``CONTEXT_GUARD`` holds the context base of the path entry that the sequencer read last. It is 0
+from the swap until the first path entry has been read. It takes each entry's base on the third
+``clk`` edge after the sequencer's read of that path entry, before the first context read of the
+entry, and becomes 256 on the edge where the sequencer issues the last context read of the
+window. ``SEQ_POSITION`` moves past entry i on the edge where the last context read of entry i
+is issued. Path entries at or above the window's count stay protected until window done. The
+guard only protects a window whose entries follow three rules: the path entries of one user are
+adjacent, context bases never decrease from one path entry to the next, and the entries of one
+user do not pass context entry 255 (the sequencer's context address wraps to entry 0, below the
+guard). The host must keep to all three.
+
+When a table write meets another request, the result is as follows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Write meets
+     - Result
+   * - A sequencer read of the same table
+     - The sequencer reads first. The write is carried out on a later edge and judged there.
+   * - A sequencer read of the same entry
+     - The sequencer reads the old contents. The write is then refused, because the entry is
+       still at or above ``SEQ_POSITION`` or ``CONTEXT_GUARD``. After the last context read of
+       a window the guard is 256, so such a write is accepted and lands after that read.
+   * - A change of ``SEQ_POSITION`` or ``CONTEXT_GUARD``
+     - The write is judged against the value before the edge. Both only grow during a window,
+       so the older value protects at least as much as the newer one.
+   * - The swap
+     - The write is judged as outside a window and accepted, and the new window reads the new
+       contents.
+   * - Window done
+     - The write is judged by the rule above, since the window is still running in that cycle.
+
+You cannot place a write against a swap, because a pending strobe can be served in any cycle.
+A write to an entry that the next window reads must therefore be answered before that
+window's strobe, or it must go behind the sequencer. An entry keeps its old contents after a
+refused write.
 
 Window sequencing
 -----------------
@@ -397,8 +461,14 @@ half 0, and both pairs of halves change at every swap, also for a window with a 
 At the swap the engine copies ``PATH_COUNT`` as the new window's count, sets ``SEQ_POSITION``
 and ``CONTEXT_GUARD`` to 0, adds one to ``WINDOW_COUNT``, empties the symbol load, and starts
 the drain of the window that just finished if that window had a non-zero count. A window with
-a count of zero is done at its swap (``BUSY_CYCLES`` reads 0) and is not drained later, because
-its half is still clear.
+a count of zero is done at its swap, so it sets ``WINDOW_DONE`` on that edge, ``BUSY_CYCLES``
+reads 0, and it is not drained later, because its half is still clear.
+
+The swap copies the value that ``PATH_COUNT`` holds before its edge, so a write carried out on
+the edge of the swap applies to the window after it. Because a pending strobe can be served in
+any cycle, write ``PATH_COUNT`` for a window after the swap of the window before it
+(``WINDOW_COUNT`` has advanced) and before the window's own strobe. The value in the register
+also decides rule 4 while the strobe waits.
 
 The sequencer reads path entries in index order and hands each stream to the first free lane.
 Window done is raised when every update of the window has been written into the chip buffer.
@@ -410,7 +480,7 @@ Symbol stream
 -------------
 
 Words on ``sym_`` go to the symbol half that the next window will read, at word addresses 0,
-1, 2 and on. A word transferred on the edge of a swap is word 0 of the new load. The load is complete at the transfer that has ``sym_last`` high, or at the 512th
+1, 2 and on. The load is complete at the transfer that has ``sym_last`` high, or at the 512th
 word. ``sym_ready`` is then low until the next swap. It is also low while the core is in reset.
 Bit b of a word holds one symbol. A bit of 0 is the symbol +1 and a bit of 1 is -1.
 
@@ -419,6 +489,13 @@ n, so the 256 positions before the window serve paths with a delay. A channel wi
 factor SF has symbol s = floor(p / SF) at position p, and that symbol is bit (s mod 64) of word
 ``base + floor(s / 64)``, where ``base`` is the channel's symbol base. A channel therefore needs
 ceil(2304 / SF / 64) words (18 at SF 2, 1 at SF 64 and above).
+
+A strobe that waits only for the load (rule 4) is served on the edge after the transfer that
+completes it. Since ``sym_ready`` is low from that transfer to the swap, no word meets such a
+swap. A word can meet a swap only when the window that swaps in has a count of zero and does not
+wait for its load. The swap then drops the words loaded so far, and a word transferred on the
+edge of the swap is word 0 of the new load. Send a window's words only after the swap of the
+window before it, or a zero-count swap can drop them.
 
 Table formats
 -------------
@@ -541,6 +618,12 @@ and h = 0 for a shift of 0 (the shift is arithmetic), and then saturated to 16 b
 (-32,768 to 32,767). The rounded product is added to the stored chip with saturation at the same
 bounds. A chip buffer word holds Q in bits 31:16 and I in bits 15:0.
 
+The four lanes send their updates to the four partitions through a crossbar. In each cycle a
+partition takes at most two updates, from the lanes that want it, in round-robin order that
+starts after the lane it took last. A lane that is not taken keeps its update and its stream
+waits, so no update is lost or merged. However close together the updates of one chip come, each
+is added to the sum of all earlier ones.
+
 The updates of one chip are added in an order that the engine chooses, and that order is free.
 While no sum leaves the 16-bit range the result is the exact sum and does not depend on the
 order. When every update of a chip has the same sign, saturation gives the same value in any
@@ -556,12 +639,17 @@ the chip buffer once it has been read, so the half is zero when ``DRAIN_DONE`` i
 ``cnc_valid`` can fall between words. ``cnc_ready`` may be held low for any time, and a long
 stall makes the next swaps wait (rule 2 above).
 
+A drain never meets the updates of a window or the clear after ``rst_n`` in its half. The next
+window that accumulates in a half swaps in only once that half's drain has finished, and no
+window swaps in before ``CLEAR_DONE``.
+
 Partition ports
 ---------------
 
 A partition (``regen_part``) holds one quarter of the chip buffer: chip pair k of an antenna
 (chips 2k and 2k+1) is in partition k mod 4 at local pair k div 4. Every ``upd_``, ``drn_`` and
-``ctl_`` port is registered inside the partition and in the top.
+``ctl_`` output of the partition and of the top comes from a flip-flop. The partition registers
+every input except ``drn_ready``, which enables its drain output register directly.
 
 .. list-table::
    :header-rows: 1
@@ -648,11 +736,17 @@ A partition (``regen_part``) holds one quarter of the chip buffer: chip pair k o
      - One-cycle pulse for each update whose product or sum saturated
 
 The partition accepts an update in every cycle. It drains its 1,024 words in the order antenna,
-local pair, chip (even chip first), with ``drn_last`` on the last word. The top sends no update
-and no drain start before ``ctl_clear_done``, and no drain start while a drain runs.
+local pair, chip (even chip first), with ``drn_last`` on the last word. Each half has one slot a
+cycle for an update, the clear and a drain read. An update takes it from the other two, and the
+clear takes it from a drain read. The word of a request that loses is neither cleared nor read,
+and a drain read that loses passes on the winner's word. The top therefore sends no update and
+no drain start before ``ctl_clear_done``, no update to the half that is being drained, and no
+drain start from ``ctl_drain_start`` up to and including the cycle of ``ctl_drain_done``.
 
 An update is on the pins in the cycle where ``upd_valid`` is high. The port register captures it
 on the next edge (edge 0), and its sums are written into the chip buffer on edge 4, five edges
 after the pins. The limit is six edges from the pins, and a formal proof of the partition
-(``make prove``) shows it for every update. An update reads its word on edge 1, so every earlier update whose write lands on or after
-that edge (the previous three) is forwarded to it from the pipeline instead of the read data.
+(``make prove``) shows it for every update. An update reads its word on edge 1. The updates of
+the same half that were on the pins in the three cycles before it write on edges 1 to 3, so the
+partition forwards their sums from the pipeline instead of the read data. When more than one of
+them holds the same word the newest sum is used.

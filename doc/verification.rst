@@ -317,16 +317,22 @@ Readings of the specification
 Where the specification leaves room, the testbench takes these readings:
 
 - A window with a path count of zero is done at its swap, so it sets ``WINDOW_DONE``.
-- The rule that no AXI address is accepted while the core is in reset applies to handshakes
-  after the core enters reset, up to and including the first edge after ``rst_n`` rises.
+  *Pieris-REGEN interface* settles this in *Window sequencing*.
+- An AXI address can still be accepted on the first ``axi_clk`` edge at or after the edge where
+  the core enters reset, and it is answered with SLVERR. The rule that no AXI address is
+  accepted while the core is in reset applies to the later handshakes, up to and including the
+  first edge after ``rst_n`` rises. *Pieris-REGEN interface* settles this in *Clocks and
+  resets*.
 - An access that the AXI port accepted before the core reset may be answered OKAY (with its
-  effect) or SLVERR (without), because the specification does not say how late the answer
-  may be computed.
+  effect) or SLVERR (without). *Pieris-REGEN interface* settles this in *Clocks and resets*,
+  which gives the last edge on which the core can carry it out.
 - A byte address that is not a multiple of 4 is not listed, so it gives SLVERR.
+  *Pieris-REGEN interface* settles this in *Register map*.
 - A low-word table write with byte strobes other than ``0xF`` gives SLVERR and leaves the
-  staging register unchanged.
+  staging register unchanged. *Pieris-REGEN interface* settles this in *Register map*.
 - ``irq`` may follow a change of ``IRQ_STATUS`` or ``IRQ_ENABLE`` up to four ``axi_clk``
-  cycles later, since it crosses from the core domain.
+  cycles later, since it crosses from the core domain. *Pieris-REGEN interface* settles this
+  in *Register map*, which gives the exact delay.
 
 The testbench does not try to set and clear an ``IRQ_STATUS`` bit in the same cycle, nor does it
 drive ``REFUSED_COUNT`` to saturation.
