@@ -25,7 +25,9 @@ def number(value, where):
     return float(value)
 
 
-def read_settings(path):
+# Read the window and each stage's margin for one level
+# A margin is one number for every level, or a table of numbers by level.
+def read_settings(path, level):
     try:
         settings = tomllib.loads(path.read_text())
     except (OSError, tomllib.TOMLDecodeError) as error:
@@ -38,7 +40,12 @@ def read_settings(path):
         for key in ("name", "report", "reason"):
             if not isinstance(stage.get(key), str) or not stage[key].strip():
                 fail(f"{path}: a stage has no {key}")
-        number(stage.get("margin_ns"), f"{path}: {stage['name']} margin_ns")
+        margin = stage.get("margin_ns")
+        if isinstance(margin, dict):
+            if level not in margin:
+                fail(f"{path}: {stage['name']} has no margin for {level}")
+            margin = margin[level]
+        stage["margin_ns"] = number(margin, f"{path}: {stage['name']} margin_ns")
     return window, stages
 
 
@@ -97,7 +104,7 @@ def main():
     folder = arguments.build / arguments.level
     layout = arguments.layout or folder / "final.odb"
 
-    window, stages = read_settings(arguments.settings)
+    window, stages = read_settings(arguments.settings, arguments.level)
     say(f"{len(stages)} stages from {arguments.settings}, window {window:.3f} ns")
     signoff = signoff_slack(arguments.report, arguments.level, layout)
     say(f"{arguments.level} sign-off setup slack {signoff:+.3f} ns from {arguments.report}")

@@ -28,6 +28,8 @@ expect_failure no_setup_figure "has no figure setup_slack_ns" \
   scripts/stage_margins.py regen_part $cases/no_setup_figure.json "${fixed[@]}"
 expect_failure wrong_level "reports on 'regen_part', not regen_top" \
   scripts/stage_margins.py regen_top $cases/signoff.json "${fixed[@]}"
+expect_failure level_margin "placed has no margin for regen_top" \
+  scripts/stage_margins.py regen_top $cases/signoff.json "${fixed[@]}" --settings $cases/margins_part_only.toml
 expect_failure unconstrained "unparsed first line 'worst slack max INF'" \
   scripts/stage_margins.py regen_part $cases/signoff.json "${fixed[@]}" --build "$scratch/unconstrained"
 
