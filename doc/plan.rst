@@ -196,6 +196,15 @@ of five levels to an inferred enable gate and that gate's tree of five more. Eve
 gets delay buffers to match it. A shallower tree needs fewer levels under the root gates, and is
 not built yet.
 
+The upper levels of the tree leave some free registers on a leaf net far from its buffer. In
+route-7 such nets spanned up to 1 mm in ``u_ctrl`` and ``u_issuer``, and 51 clock pins read up
+to 198 ps of slew against the 150 ps limit. After the tree is built, each register more than
+250 um from its tree buffer is now driven from a ``sg13g2_buf_8`` at the middle of its group,
+with another buffer every 250 um back to the driver. Tree buffers on such a net are left
+alone, so the trunk keeps its balance. On route-7's placement that took 505 buffers in 206
+chains, and the worst register clock slew at the slow corner fell from 176 ps to 107 ps on the
+placement estimate.
+
 Clock gating and idle power
 ---------------------------
 
@@ -321,7 +330,10 @@ the context and path tables as a facing pair and the drain merge beside the east
 stands against the spine's upper and lower edges, two rows clear of the partitions, so that
 both pin rows face the channel between the macros and the logic of a pair is placed on its pin
 side only. A placement blockage covers the two rows between each macro and the partition beside
-it. With the pairs in the middle of the spine (route-6), ``u_ctrl`` cells were placed beyond the
+it. Rows are cut 2.5 um clear of every macro edge, because the cells' NWell must stand 1.8 um
+from the SRAMs' edge wells (NW.b1) and overhangs the row by 0.39 um, and the SRAMs' layout
+reaches 0.225 um past their outline. Route-7 had rows 1.44 and 2.18 um above the upper macros
+and five NW.b1 markers. With the pairs in the middle of the spine (route-6), ``u_ctrl`` cells were placed beyond the
 path table as well as in its channel, their nets crossed the macro on TopMetal1, and the router
 never cleared the spot. Between the pairs are the lanes, the issuer and the crossbar queues.
 The placer keeps the four update queues beside the crossbar, 300 to 900 um from their

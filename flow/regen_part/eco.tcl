@@ -20,3 +20,10 @@ set eco_setup_margin 0.1
 # third round stopped in the resizer (RSZ-0074, a global route that reached
 # one of a net's eight pins).
 set eco_rounds 2
+
+# Size up or buffer the drivers of nets slower than 0.8 ns on the extraction
+# With the fitted layer RC the flow's repairs left 14 nets over the 1 ns
+# limit on the extraction, which repair_design did not change in either
+# round, and sign-off read 12 pins over, worst 1.158 ns.
+set eco_upsize_slew_drivers 1
+set eco_upsize_slew_limit 0.8

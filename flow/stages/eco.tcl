@@ -47,11 +47,16 @@ proc net_signatures {} {
 # repair_design judges wires by their global routes, which leave out the
 # detours and coupling that make these nets slow, so it leaves them as they
 # are. Nets are judged against a limit below the cells' own, for the sign-off
-# extraction's higher RC. Each driver takes the largest size of its cell up
+# extraction's higher RC, and with the inputs that the constraints hold
+# constant set free, as repair_design sees them, since sign-off also judges
+# those nets. Each driver takes the largest size of its cell up
 # to four times its own, and a driver that has no larger size gets a buffer
 # beside it.
 proc upsize_slew_drivers {name} {
   set file $::build/${name}_slews.rpt
+  foreach port [get_ports -filter "direction == input"] {
+    if {[sta::pin_case_logic_value [sta::get_port_pin $port]] in {0 1}} { unset_case_analysis $port }
+  }
   set_max_transition [expr {$::eco_upsize_slew_limit}] [current_design]
   report_check_types -max_slew -violators > $file
   read_constraints
@@ -114,12 +119,14 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
   report_extracted eco_round$round
   set before [net_signatures]
   set cells_before [llength [$block getInsts]]
+
+  # Repair on the extracted parasitics
+  # The new and changed nets are made after the incremental global route
+  # starts, so that it routes them.
+  global_route -start_incremental
   if {[info exists eco_upsize_slew_drivers] && $eco_upsize_slew_drivers} {
     upsize_slew_drivers eco_round$round
   }
-
-  # Repair on the extracted parasitics
-  global_route -start_incremental
   repair_design_rules $eco_slew_margin
   repair_timing -setup -setup_margin $eco_setup_margin -skip_pin_swap
   repair_timing -hold -hold_margin $eco_hold_margin
