@@ -27,3 +27,6 @@ set eco_rounds 2
 # round, and sign-off read 12 pins over, worst 1.158 ns.
 set eco_upsize_slew_drivers 1
 set eco_upsize_slew_limit 0.8
+
+# Put repeaters on nets longer than 400 um
+set eco_max_wire_length 400
