@@ -28,5 +28,7 @@ set eco_rounds 2
 set eco_upsize_slew_drivers 1
 set eco_upsize_slew_limit 0.8
 
-# Put repeaters on nets longer than 400 um
-set eco_max_wire_length 400
+# Put repeaters on nets longer than 1 mm
+# At 400 um the first round added 290 cells and 1,469 nets to route again,
+# and the incremental global route stopped on congestion (GRT-0232).
+set eco_max_wire_length 1000
