@@ -217,3 +217,36 @@ and DRC figures exist only from the stages that produce them.
      - 0 router markers, DRC not ended
      -
      - :doc:`route-7`
+   * - route-8
+     - ``8d1299f``, make
+     - ``regen_part``
+     - sign-off, SIGNOFF PASS with ``--record``
+     - +0.511
+     - 0
+     - +0.040 (fast)
+     - 0
+     - 0
+     - 211,365 (placed)
+     - :doc:`route-8`
+   * - route-8
+     - ``95e7036``, make
+     - ``regen_top``
+     - global route
+     - -0.138 (estimate)
+     - -0.264
+     - +0.043 (estimate)
+     - 0
+     - not run
+     - -
+     - :doc:`route-8`
+   * - route-8
+     - ``95e7036``, make
+     - ``regen_top``
+     - detailed route, fifth iteration
+     -
+     -
+     -
+     -
+     - 6,293 router markers
+     -
+     - :doc:`route-8`

@@ -10,21 +10,23 @@ with four placed copies of one hardened partition (`regen_part`) that hold the c
 ## Status
 
 The partition `regen_part` is **signed off**: the sign-off command gives `SIGNOFF PASS regen_part`
-on the layout of run route-7 (flow of commit `0297bac`, built by `make part-final` from an empty
-`build/`), and its figures are recorded in `runs/signoff.csv`. The block as a whole is **not
-signed off**. The top `regen_top` of route-7 (same flow, `make top-final`) has its macro pairs
-against the spine's edges, which removed route-6's routing hotspot over the path table: it
-routes to zero violations with its antenna rounds and one ECO round, and its sign-off run passes
-routing, antenna, LVS, macros, structure, IR, power, gate simulation and equivalence. It fails on
-setup (-0.145 ns on 5 lane endpoints), hold (-0.003 ns), 19 slew misses, clock slew (198 ps
-against 150 ps) and the RTL comparison of 926 lane registers, and its DRC run had not ended at
-this commit. Each figure below names its run, and `runs/route-7.rst` holds the record. Since
-route-7 the flow reads layer RC values fitted on route-7's routed nets (commit `0f9cb56`), so
-`make signoff` at the current commit rebuilds both levels, and no run has used those values yet.
+on the layout of run route-8 (flow of commit `8d1299f`, built by make with the layer RC fitted on
+route-7), and its figures are recorded in `runs/signoff.csv`. The block as a whole is **not
+signed off**. The top `regen_top` has no passing sign-off run. Route-7's top routed clean and
+failed on setup (-0.145 ns on 5 lane endpoints), hold (-0.003 ns), 19 slew misses, clock slew
+(198 ps against 150 ps) and the RTL comparison of 926 lane registers, and its stopped DRC run had
+found five NW.b1 markers. Route-8 takes a fix for each: the lanes register each channel's fetch
+address, the top's synthesis keeps register arrays as named registers, far clock registers get
+buffers, the ECO sizes slow drivers in two rounds with wider margins, and rows stand 2.5 um clear
+of the macros. Route-8's top read -0.138 ns at global route, and its detailed route was
+converging slowly (6,293 markers after five iterations) when this commit was made, so none of
+those fixes has a top sign-off yet. `runs/route-8.rst` holds the record and `signoff/pending`
+the open items. The partition's views changed after the top's clock tree read them, so
+`make signoff` at this commit rebuilds the top from its clock tree.
 
-![regen_part after routing](runs/route-7-regen_part.png)
+![regen_part after routing](runs/route-8-regen_part.png)
 
-The picture is the routed partition of run route-7: the four SRAMs in two facing pairs on the
+The picture is the routed partition of run route-8: the four SRAMs in two facing pairs on the
 west, their channels, and the logic toward the port corner at the bottom right.
 
 ![regen_top after routing](runs/route-7-regen_top.png)
@@ -35,22 +37,22 @@ east, each pair against the spine's edges, and the top's logic in the channels b
 
 | Target | Specification | Measured | Source |
 | --- | --- | --- | --- |
-| Core clock | 115.2 MHz (8.6805 ns), setup at 1.08 V, 125 C, 5% OCV, 0.26 ns uncertainty | `regen_part` setup slack +0.247 ns in its passing sign-off run; `regen_top` -0.145 ns (5 endpoints in the chip synthesizer lanes) | route-7 |
+| Core clock | 115.2 MHz (8.6805 ns), setup at 1.08 V, 125 C, 5% OCV, 0.26 ns uncertainty | `regen_part` setup slack +0.511 ns in its passing sign-off run; `regen_top` -0.145 ns (route-7, 5 endpoints in the chip synthesizer lanes), and -0.138 ns at route-8's global route | route-8 partition, route-7 top |
 | Sustained rate | at least 6 chip updates a cycle over 60 streams | 7.80 (122,880 updates in 15,757 cycles), `UPD_QUEUE_DEPTH` 4 | bench `workload`, commit `8a550f8` |
 | Write latency | at most 6 edges from the `upd_` pins | 5, for every update | formal proof, `make prove` |
 | Cells | about 15,000 a partition and 15,000 of the top's own | 10,995 in the partition (the sign-off count) and 40,067 at the top without buffers and ties, after synthesis | route-5, placement-2 |
-| Placed cells | about 75,000 | about 113,000 before the top's clock tree (4 x 14,249 and 56,127) | route-7 |
+| Placed cells | about 75,000 | about 119,000 before the top's clock tree (4 x 14,366 and 61,236) | route-8 |
 | SRAMs | 20 | 20 | synthesis |
 | Partition floorplan | 1.4:1 at 52% starting utilization | 1.400:1 core, 52.0% planned, 56.16% routed | route-7, `scripts/check_floorplan.tcl` |
 | Channels between partitions | at most 40 um | 20.16 um | placement-2 |
-| Hold | slow and fast corners | `regen_part` +0.047 ns; `regen_top` -0.003 ns at the fast corner (2 endpoints) | route-7 |
-| Electrical | Liberty and SDC slew, capacitance and fanout limits | `regen_part` no miss (13 SRAM input slew misses in route-5); `regen_top` 19 slew misses at the slow corner, worst 1.311 ns against 1 ns, and clock slew 198 ps against 150 ps at the typical corner | route-7 |
-| Static IR drop | 3% a rail (1.5% each level) | worst pin, typical corner: `regen_part` 0.10% (VDD) and 0.09% (VSS), `regen_top` 0.27% and 0.53%, sums 0.37% and 0.62% | route-7, `scripts/ir_budget.py` |
-| Flat timing | every mode and corner | `regen_part` passes (setup +0.229 ns, hold +0.026 ns); across the hierarchy passes at slow and typical (setup +0.025 ns) and fails hold at the fast corner by -0.035 ns, nominal parasitics at every corner | route-7, `scripts/flat_timing.sh` |
+| Hold | slow and fast corners | `regen_part` +0.040 ns at the fast corner; `regen_top` -0.003 ns at the fast corner (2 endpoints) | route-8 partition, route-7 top |
+| Electrical | Liberty and SDC slew, capacitance and fanout limits | `regen_part` no miss (the run's first sign-off read 12 slew misses, closed by the ECO's driver sizing); `regen_top` 19 slew misses at the slow corner, worst 1.311 ns against 1 ns, and clock slew 198 ps against 150 ps at the typical corner | route-8 partition, route-7 top |
+| Static IR drop | 3% a rail (1.5% each level) | worst pin, typical corner: `regen_part` 0.09% (route-8; 0.10% and 0.09% in route-7), `regen_top` 0.27% (VDD) and 0.53% (VSS), sums 0.37% and 0.62% | route-7 and route-8, `scripts/ir_budget.py` on route-7 |
+| Flat timing | every mode and corner | `regen_part` passes (setup +0.531 ns, hold +0.026 ns, route-8); across the hierarchy route-7 passes at slow and typical (setup +0.025 ns) and fails hold at the fast corner by -0.035 ns, nominal parasitics at every corner | route-8 partition, route-7 top, `scripts/flat_timing.sh` |
 | Idle power | at most 15% of full load | 8.55% on the final netlists with their parasitics (5.01% on the synthesized ones) | route-6 top and route-5 partition, `scripts/idle_power.sh final` |
-| Layer RC | within 5% of extraction | with the kit's values, `regen_part` Metal3 capacitance 9.2% and Metal5 5.1% over on single-layer nets, `regen_top` Metal2 13.0% over and Metal4 10.5% under (missed); fitted values now in the flow, not yet confirmed | route-7, `scripts/layer_rc.sh` |
-| Stage margins | within 0.3 ns of sign-off, never above | `regen_part` passes (gaps 0.179, 0.231 and 0.177 ns); `regen_top` fails, every stage above its sign-off -0.145 ns | route-7, `scripts/stage_margins.py` |
-| DRC, LVS | clean | `regen_part` clean; `regen_top` routing, antenna and LVS clean, DRC run not ended at this commit | route-7 |
+| Layer RC | within 5% of extraction, judged on the least-squares fit | values fitted on route-7 against route-8's routed partition: Metal2 capacitance +5.4% (missed by 0.4%), Metal3 -3.9%, Metal4 -0.2%, Metal5 +4.2%, R within 0.7%; the top was not measured in route-8; with the kit's values route-7 read up to +16.0% in the partition and +19.7% at the top | route-8, route-7, `scripts/layer_rc.sh` |
+| Stage margins | within 0.3 ns of sign-off, never above | `regen_part` fails in route-8, its stages 0.334, 0.504 and 0.381 ns under sign-off (+0.511 ns after the ECO's sizing); `regen_top` failed in route-7, and its margins by level are not yet confirmed | route-8 partition, route-7 top, `scripts/stage_margins.py` |
+| DRC, LVS | clean | `regen_part` clean; `regen_top` routing, antenna and LVS clean, and its stopped DRC run had found five NW.b1 markers | route-8 partition, route-7 top |
 
 The figures come from the runs named in the last column, recorded in `runs/`. The top's route-5
 figures come from its stage scripts run one after another outside make, with the flow of the
@@ -61,12 +63,15 @@ Open items, including the weaknesses found so far, are listed in `signoff/pendin
 
 ## RTL freeze
 
-The RTL is frozen at commit `06a19ff`, the last change to `rtl/`. The results of this pass call
-for no RTL change that is small enough to make before both levels are signed off. Two are
-candidates and stand in `signoff/pending` and the run records: the update queues' distance from
-their partitions' port corners (the queue would carry its stream fields instead of a lane index),
-and the chip synthesizer's fetch-address path of about 30 logic levels. Any later RTL change needs
-a reason from a report, a review or a failing test, named in its commit.
+The RTL was last changed at commit `a2e3ee1`, for the reason that route-7's top sign-off report
+gave: setup -0.145 ns on the lanes' fetch-address path (`u_chipsynth` lane `run` to
+`fetch_address[34]`, about 30 logic levels). Each lane now keeps the fetch address of every
+channel in a register, so the request path only selects it. The lanes' cycle behaviour, every
+port and every register are unchanged, and the bench, coverage and mutation checks pass on it.
+One candidate stays in `signoff/pending`: the update queues' distance from their partitions' port
+corners. An AXI reset shorter than 5 `axi_clk` cycles has a host rule in `doc/interface.rst`
+instead of an RTL change. Any later RTL change needs a reason from a report, a review or a
+failing test, named in its commit.
 
 ## Using the repository
 
