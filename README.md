@@ -22,7 +22,7 @@ of the macros. Route-8's top read -0.138 ns at global route, and its detailed ro
 converging slowly (6,293 markers after five iterations) when this commit was made, so none of
 those fixes has a top sign-off yet. `runs/route-8.rst` holds the record and `signoff/pending`
 the open items. The ECO's repeater step has since moved into the flow library's repair
-procedure (commit after `8514a9b`, same commands), so `make signoff` at the current commit
+procedure (commit `c0c2615`, same commands), so `make signoff` at the current commit
 rebuilds both levels.
 
 ![regen_part after routing](runs/route-8-regen_part.png)
