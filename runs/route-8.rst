@@ -176,3 +176,6 @@ has no ECO, final database, GDS or sign-off run in route-8, and the top's own sc
 timing across the hierarchy, IR budget, stage margins, layer RC) were not run on it. Because
 the partition's views changed after the top's clock tree read them, a later ``make`` rebuilds
 the top from its clock tree.
+
+CI (``make ci`` through ``.ci/run`` with an empty ``HOME``) passes from a clean clone of
+``f1141ab`` in 19 minutes.
