@@ -166,7 +166,12 @@ rounds to 0.25 ns of margin, is meant to close it.
 The router converges far more slowly than in route-7. Its shorts are spread over Metal2 to
 Metal5 (1,814, 1,110, 949 and 887 after the fifth iteration), not gathered at one spot, with
 9% more cells in the spine than route-7 and 34 mm of TopMetal1 wire against route-7's 868 um.
-The cause is not found yet.
+The cause is not found yet. The top grows from 61,236 cells at placement to 69,317 after the
+tree and 70,571 at global route, and 2,990 of those are hold buffers
+(``sg13g2_dlygate4sd3_1``, 2,778 of them added at the tree). The far-register buffers clock 777
+registers later than their neighbours, and 568 of the tree's hold buffers lie within six cells
+ahead of one of those registers, so the buffers that fix the clock slew also cost hold cells in
+the spine. Route-7's hold buffer count was not recorded, so the comparison is still open.
 
 What was not run
 ----------------
