@@ -195,7 +195,7 @@ proc remove_buffer_runs {} {
 # every scan flop unbuffered. The case is lifted for the repair and then set
 # back as it was.
 # The slew margin is in percent of each limit.
-proc repair_design_rules {{slew_margin 0} args} {
+proc repair_design_rules {{slew_margin 0}} {
   set held {}
   foreach port [get_ports -filter "direction == input"] {
     set value [sta::pin_case_logic_value [sta::get_port_pin $port]]
@@ -204,7 +204,7 @@ proc repair_design_rules {{slew_margin 0} args} {
       unset_case_analysis $port
     }
   }
-  repair_design -slew_margin $slew_margin {*}$args
+  repair_design -slew_margin $slew_margin
   foreach {port value} $held {
     set_case_analysis $value $port
   }

@@ -134,7 +134,16 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
   # wire, and in the partition it split a test-mode net with antenna diodes
   # for fanout behind a sg13g2_buf_1 that drove 1.3 mm (1.8 ns at sign-off).
   if {[info exists eco_max_wire_length]} {
-    repair_design_rules $eco_slew_margin -max_wire_length $eco_max_wire_length
+    set held {}
+    foreach port [get_ports -filter "direction == input"] {
+      set value [sta::pin_case_logic_value [sta::get_port_pin $port]]
+      if {$value in {0 1}} {
+        lappend held $port $value
+        unset_case_analysis $port
+      }
+    }
+    repair_design -max_wire_length $eco_max_wire_length -slew_margin $eco_slew_margin
+    foreach {port value} $held { set_case_analysis $value $port }
   }
   repair_timing -setup -setup_margin $eco_setup_margin -skip_pin_swap
   repair_timing -hold -hold_margin $eco_hold_margin

@@ -21,9 +21,10 @@ buffers, the ECO sizes slow drivers in two rounds with wider margins, and rows s
 of the macros. Route-8's top read -0.138 ns at global route, and its detailed route was
 converging slowly (6,293 markers after five iterations) when this commit was made, so none of
 those fixes has a top sign-off yet. `runs/route-8.rst` holds the record and `signoff/pending`
-the open items. The ECO's repeater step has since moved into the flow library's repair
-procedure (commit `c0c2615`, same commands), so `make signoff` at the current commit
-rebuilds both levels.
+the open items. Commit `c0c2615` moved the ECO's repeater step into the flow library's repair
+procedure with the same commands; it was reverted, because it made make redo every stage of
+both levels. With it reverted, make rebuilt the partition's stages up to its clock tree and
+wrote byte-identical databases, so route-8's partition stands at the current commit.
 
 ![regen_part after routing](runs/route-8-regen_part.png)
 
