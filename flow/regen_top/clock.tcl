@@ -47,3 +47,14 @@ set root_gates_at_sinks 1
 # Route-7 left free registers of u_ctrl and u_issuer on leaf nets 1 mm wide,
 # and 51 clock pins read up to 198 ps of slew against the 150 ps limit.
 set clock_leaf_reach 250
+
+# Leave spare tracks on Metal3 to Metal5 at global route
+# Route-8's top, routed with 0.1 on Metal3 and none above, reached 54,696
+# router markers after the first iteration and 5,108 after the seventh.
+# After its second iteration 35% of the 17,112 markers lay in the east SRAM
+# channel (x over 2,550 um) and 12% in the west one, mostly Metal2 and
+# Metal3 spacing and shorts, while Metal3 carried 53% of its tracks and
+# Metal5, also horizontal, only 15%. With 0.2 on Metal3 and 0.1 on Metal4
+# and Metal5 the same tree routes without overflow and moves 27% more wire
+# to Metal5; 0.3 on Metal3 overflowed.
+set grt_layer_adjustments {Metal2 0.5 Metal3 0.2 Metal4 0.1 Metal5 0.1}

@@ -67,14 +67,17 @@ if {[info exists macro_input_buffer]} {
   check_placement -verbose
 }
 
-# Leave spare tracks on Metal2
-# Metal2 carries the cells' pin access. The other layers get little or no
-# reduction, because the mouths of the SRAM channels overflowed at 0.15 on
-# Metal4 and Metal5, and at 0.3 on Metal3 once the ports were buffered.
-set_global_routing_layer_adjustment Metal2 0.5
-set_global_routing_layer_adjustment Metal3 0.1
-set_global_routing_layer_adjustment Metal4 0.0
-set_global_routing_layer_adjustment Metal5 0.0
+# Leave spare tracks on Metal2, and on the upper layers where the level asks
+# Metal2 carries the cells' pin access. The partition's other layers get
+# little or no reduction, because the mouths of the SRAM channels overflowed
+# at 0.15 on Metal4 and Metal5, and at 0.3 on Metal3 once the ports were
+# buffered. A level can set its own fractions in grt_layer_adjustments.
+if {![info exists grt_layer_adjustments]} {
+  set grt_layer_adjustments {Metal2 0.5 Metal3 0.1 Metal4 0.0 Metal5 0.0}
+}
+foreach {layer fraction} $grt_layer_adjustments {
+  set_global_routing_layer_adjustment $layer $fraction
+}
 
 # Route
 global_route -congestion_iterations 50 -congestion_report_file $build/grt_congestion.rpt -verbose
