@@ -297,6 +297,7 @@ check-cases:
 	tests/cases/layer_rc/run.sh $(BUILD)
 	tests/cases/stage_margins/run.sh $(BUILD) $(SIGNOFF_OUT)/regen_part/report.json
 	tests/cases/ir_budget/run.sh
+	tests/cases/router_markers/run.sh
 
 # Sign-off runs of both levels
 .PHONY: signoff all-final
@@ -340,6 +341,7 @@ ci-cases:
 	tests/cases/layer_rc/run.sh
 	tests/cases/stage_margins/run.sh
 	tests/cases/ir_budget/run.sh
+	tests/cases/router_markers/run.sh
 
 ci: ci-part-gpl ci-function ci-xcheck ci-floorplan ci-scan ci-early ci-cases prove
 
