@@ -250,3 +250,25 @@ and DRC figures exist only from the stages that produce them.
      - 6,293 router markers
      -
      - :doc:`route-8`
+   * - route-8 (rerun)
+     - ``f7013d8``, scratch
+     - ``regen_top``
+     - detailed route, second iteration, route-8's global route
+     -
+     -
+     -
+     -
+     - 23,921 router markers, 38.5% in the east SRAM channel
+     -
+     - :doc:`route-9`
+   * - route-9
+     - ``97205a0``, make
+     - ``regen_top``
+     - global route, stopped by GRT-0183 in the third repair round
+     - -3.418 (first route)
+     - -115.713
+     - -0.168 (first route)
+     - 0
+     - not run
+     -
+     - :doc:`route-9`

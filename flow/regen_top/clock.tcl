@@ -48,13 +48,10 @@ set root_gates_at_sinks 1
 # and 51 clock pins read up to 198 ps of slew against the 150 ps limit.
 set clock_leaf_reach 250
 
-# Leave spare tracks on Metal3 to Metal5 at global route
-# Route-8's top, routed with 0.1 on Metal3 and none above, reached 54,696
-# router markers after the first iteration and 5,108 after the seventh.
-# After its second iteration 38% of the 17,112 markers lay in the east SRAM
-# channel (x over 2,550 um) and 12% in the west one (under 300 um), mostly
-# Metal2 spacing and shorts on Metal2 to Metal5, while global route had used
-# 53% of Metal3's tracks and 15% of Metal5's, both horizontal. With 0.2 on Metal3 and 0.1 on Metal4
-# and Metal5 the same tree routes without overflow and moves 27% more wire
-# to Metal5; 0.3 on Metal3 overflowed.
-set grt_layer_adjustments {Metal2 0.5 Metal3 0.2 Metal4 0.1 Metal5 0.1}
+# Global route's layer adjustments stay at the stage's values
+# Route-8's router markers gathered in the SRAM channels at the spine's ends
+# (38% in the east one), with Metal3 at 53% of its tracks and Metal5 at 15%.
+# Route-9 gave the top 0.2 on Metal3 and 0.1 on Metal4 and Metal5: the first
+# route read -3.418 ns against route-8's -1.372 ns, and the third repair
+# round's incremental route stopped with GRT-0183 (heap underflow in 3D maze
+# routing) on a clock net, so the top keeps the stage's values.

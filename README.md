@@ -19,12 +19,15 @@ found five NW.b1 markers. Route-8 takes a fix for each: the lanes register each 
 address, the top's synthesis keeps register arrays as named registers, far clock registers get
 buffers, the ECO sizes slow drivers in two rounds with wider margins, and rows stand 2.5 um clear
 of the macros. Route-8's top read -0.138 ns at global route, and its detailed route was
-converging slowly (6,293 markers after five iterations) when this commit was made, so none of
-those fixes has a top sign-off yet. `runs/route-8.rst` holds the record and `signoff/pending`
-the open items. Commit `c0c2615` moved the ECO's repeater step into the flow library's repair
-procedure with the same commands; it was reverted, because it made make redo every stage of
-both levels. With it reverted, make rebuilt the partition's stages up to its clock tree and
-wrote byte-identical databases, so route-8's partition stands at the current commit.
+stopped in its seventh iteration at 5,108 markers, so none of those fixes has a top sign-off
+yet. Route-9 (`runs/route-9.rst`) placed the cause: half of the router's markers lie in the SRAM
+channels at the spine's two ends (38.5% in the east one). Its first fix, spare tracks on Metal3
+to Metal5 at global route, made the first route 2 ns slower and stopped on a known global-router
+fault (GRT-0183), and was taken out; the next attempts are listed in `signoff/pending`, which
+holds every open item. Commit `c0c2615`, which moved the ECO's repeater step into the flow
+library with the same commands, was reverted because it made make redo every stage of both
+levels; with it reverted, make rebuilt the partition's first stages byte for byte, so route-8's
+partition stands at the current commit.
 
 ![regen_part after routing](runs/route-8-regen_part.png)
 
