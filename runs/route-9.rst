@@ -166,6 +166,14 @@ iterations rather than at global route alone:
 - fewer clock and hold cells: the tree builder's 686 dummy loads, and the hold buffers that
   the deep tree's skew brings (the clock item above).
 
+A first try at the channel-only spare tracks, after the note above was written, ran the stage
+in a scratch folder with ``set_global_routing_region_adjustment`` on the boxes x 20 to 300 um
+and x 2,550 to 2,928 um (y 1,040 to 1,880 um) at 0.3 on Metal3 and 0.2 on Metal4 and Metal5.
+The router's resource table then read Metal3 at 23,843,444 tracks against 695,343 (a reduction of
+-3329.02%), Metal4 and Metal5 alike, and it went into overflow iterations, so the command did
+not take the boxes as meant (their units are not checked yet). The try was stopped; it decides
+nothing about the attempt.
+
 What was not run
 ----------------
 
