@@ -1,8 +1,15 @@
 # Top clock tree settings
 
-# Build the tree from the kit's clock buffers, leaving out the weakest
-set clock_tree_buffers [lrange $clock_buffers 1 end]
+# Build the tree from the kit's middle clock buffers, the strongest at the roots only
+# Route-8's tree builder took the strongest buffer for every tree, leaf and
+# delay buffer: 3,579 of sg13g2_buf_16 with 162,000 um2, so the top's cells
+# grew from 60% of its rows at placement to 74% at global route, and the
+# router's markers gathered where the rows were fullest. A leaf buffer drives
+# 8 registers and a trunk buffer 300 um of wire, for which sg13g2_buf_4 and
+# sg13g2_buf_8 are sized.
+set clock_tree_buffers [lrange $clock_buffers 2 3]
 set clock_tree_root [lindex $clock_buffers end]
+set clock_tree_sink_buffer [lindex $clock_buffers 2]
 
 # Keep leaf clusters at 8 sinks
 # Liberty's fanout limit of 8 binds clock nets too.
@@ -32,7 +39,7 @@ set grt_slew_margin 10
 # Without the balance the registers behind two levels of gates came 4.5 ns
 # after the free ones. With it they are within 3.5 ns, at a mean latency of
 # 4.7 ns, and the repairs close both setup and hold.
-set clock_tree_options {}
+set clock_tree_options [list -sink_clustering_buffer $clock_tree_sink_buffer]
 
 # Balance the mean latencies of the two related clocks
 set balanced_clocks {{clk axi_clk}}

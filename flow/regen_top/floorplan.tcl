@@ -143,3 +143,34 @@ set_io_pin_constraint -pin_names $upper_west -region left:[expr {$symbols_middle
 set_io_pin_constraint -pin_names $lower_west -region left:[expr {$symbols_bottom + 10}]-[expr {$symbols_middle - 5}]
 set_io_pin_constraint -pin_names $east -region right:[expr {$tables_bottom + 10}]-[expr {$tables_top - 10}]
 place_pins -hor_layers [lindex $pin_layers 1] -ver_layers [lindex $pin_layers 0] -min_distance 2 -min_distance_in_tracks
+
+# Spread the symbol and canceller pins evenly over their ranges
+# The pin placer packs each group where its wires are shortest: it put the
+# 35 cnc_ pins into 29 um of the east channel and the 67 sym_ pins into 62 um
+# of the west one, and route-8's router markers were densest there (the 40 um
+# bins at the cnc_ pins held 654, 437 and 293 markers after the second
+# iteration). Each pin keeps the placer's order and its boundary register is
+# held beside it, so spreading the pins spreads those registers and wires too.
+proc spread_pins {names bottom top} {
+  set block [ord::get_db_block]
+  set pins {}
+  foreach name $names {
+    set box [[lindex [[$block findBTerm $name] getBPins] 0] getBBox]
+    lappend pins [list [expr {([$box yMin] + [$box yMax]) / 2}] $name [microns [expr {([$box xMin] + [$box xMax]) / 2}]] \
+      [microns [expr {[$box xMax] - [$box xMin]}]] [microns [expr {[$box yMax] - [$box yMin]}]]]
+  }
+  set pitch [expr {($top - $bottom) / [llength $pins]}]
+  set y [expr {$bottom + $pitch / 2}]
+  foreach pin [lsort -integer -index 0 $pins] {
+    lassign $pin - name x width height
+    set track [expr {$::track_origin + $::track_pitch * round(($y - $::track_origin) / $::track_pitch)}]
+    place_pin -pin_name $name -layer [lindex $::pin_layers 1] -location [list $x $track] -pin_size [list $width $height]
+    set y [expr {$y + $pitch}]
+  }
+  log_step [format "%d pins spread %.2f um apart" [llength $pins] $pitch]
+}
+lassign [[$block findTrackGrid [[[ord::get_db] getTech] findLayer [lindex $pin_layers 1]]] getGridPatternY 0] origin - step
+set track_origin [microns $origin]
+set track_pitch [microns $step]
+spread_pins $lower_west [expr {$symbols_bottom + 10}] [expr {$symbols_middle - 5}]
+spread_pins $east [expr {$tables_bottom + 10}] [expr {$tables_top - 10}]
