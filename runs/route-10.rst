@@ -131,4 +131,35 @@ other runs):
 
 The top's first detailed route converged to no marker in 9 iterations and 47 minutes, where
 route-8's was still at 5,108 markers after 7 iterations and 3.3 hours. The antenna check then
-found 72 nets, and the stage's antenna rounds went on from there.
+found 72 nets (125 diodes); the routing after them read 2,946 markers after its first iteration
+and none after its fourth, the second round found 8 nets (13 diodes) and was routed clean again,
+and the third check found no antenna net. The stage took 84 minutes and saved a clean routing:
+4,355,045 um of wire (Metal2 1,115,461, Metal3 2,044,577, Metal4 664,296, Metal5 528,778 and
+TopMetal1 1,930 um) and 468,850 vias.
+
+ECO and final
+-------------
+
+The ECO ran its two rounds on the routed extraction (76 minutes):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Round
+     - Read
+     - Repair
+   * - 1, on the routed database's extraction
+     - setup +0.320 ns, hold -0.097 ns, 4 slew misses against the limit
+     - 40 drivers of slow nets (27 sized up, 12 buffered), design rules and hold repaired, 263
+       cells added, 2,262 nets routed again, then 16 antenna nets repaired and routed clean
+   * - 2, on the first round's extraction
+     - setup +0.081 ns, hold -0.141 ns, 36 slew misses (worst 1.50 ns at
+       ``u_issuer/g_queue[3].u_queue.upd_half`` behind ``fanout29911``, a buffer that the first
+       round's design-rule repair added), 1 fanout miss
+     - 9 drivers (8 sized up, 1 buffered), design rules and hold repaired, 126 cells added,
+       1,123 nets routed again, then 14 antenna nets repaired and routed clean
+
+The second round read worse than the first: the first round's repair buffers on the queues'
+``upd_half`` nets were routed to 1.5 ns of slew, and its hold fix left -0.141 ns. The stage
+writes no timing after its last round, so the sign-off run below is the first reading of the
+final database. The final stage took 2.4 minutes.

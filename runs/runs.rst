@@ -272,3 +272,25 @@ and DRC figures exist only from the stages that produce them.
      - not run
      -
      - :doc:`route-9`
+   * - route-10
+     - ``b2a529c``, make
+     - ``regen_top``
+     - global route
+     - +0.104
+     - 0
+     - +0.038
+     - 0
+     - not run
+     -
+     - :doc:`route-10`
+   * - route-10
+     - ``b2a529c``, make
+     - ``regen_top``
+     - detailed route, ninth iteration and two antenna rounds
+     -
+     -
+     -
+     -
+     - 0 router markers, 0 antenna nets
+     -
+     - :doc:`route-10`
