@@ -41,15 +41,6 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and stitched after the floorplan"
 
-# Each lane loads active[c] with (c <= next_channels), which is always 1 for
-# channel 0, and the register has no reset, so synthesis replaces it with the
-# constant 1 that it holds after the lane's first load. The RTL's register
-# starts at any value, so the layout has no partner for it, and what it feeds
-# rests on the random runs.
-[[retimed]]
-registers = ["u_chipsynth.g_lane*.u_lane.active?0?"]
-reason = "synthesis replaces each lane's active[0], whose only loaded value is the constant 1, by that constant"
-
 [[crossing]]
 scheme = "synchroniser"
 from = ["rst_n", "axi_rst_n"]
