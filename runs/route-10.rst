@@ -163,3 +163,67 @@ The second round read worse than the first: the first round's repair buffers on 
 ``upd_half`` nets were routed to 1.5 ns of slew, and its hold fix left -0.141 ns. The stage
 writes no timing after its last round, so the sign-off run below is the first reading of the
 final database. The final stage took 2.4 minutes.
+
+Sign-off
+--------
+
+``signoff run signoff/regen_top.toml`` on the final database (1.6d, about 90 minutes, most of it
+DRC). Its verdict was ``SIGNOFF FAIL``, only because four pending rows (``regen_top:drc``,
+``slack``, ``electrical`` and ``levels``) had nothing left to fail under them; those rows are
+taken out, and with them the verdict is open on ``rtl``, ``clocks`` and ``record``. A run of
+``--only levels,drc,slack,electrical`` after the change passed slack and electrical and was
+stopped during its DRC.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - slack
+     - setup +0.059 ns (func, slow), hold +0.016 ns (func, fast); the partitions timed by their
+       Liberty views
+   * - electrical, clocks
+     - no slew, capacitance or fanout miss; clock slew 107 ps at typical; clock latency
+       5.150 ns and register skew 2.092 ns; port-register skew 1.124 ns against 0.5 ns at
+       slow (``u_ctrl/u_sequencer.strobe_captured`` at 5.846 ns against the mean of 4.722 ns,
+       66 of 118 over) and 0.667 ns at typical (1 over): open
+   * - routing, antenna, DRC, LVS
+     - clean; DRC found no marker in any deck, so the NW.b1 fix of commit ``411b9ee`` holds
+   * - equiv
+     - the final netlist matches the synthesized one
+   * - rtl
+     - 1,128 of 10,176 registers differ, all through each lane's ``active[0]``, which
+       synthesis replaces by the constant 1 that is its only loaded value (the register has
+       no reset, and the check starts the RTL's at any value): open
+   * - ir, power
+     - worst static drop 0.324% (VDD) and 0.322% (VSS); 147.5 mW, 26.0 mW of it in the clock
+       network
+   * - the rest
+     - pass (lock, design, size, placement, grid, bench, parasitics, corners, structure,
+       crossings, coverage, macros, exceptions, constrained, sdc, gatesim, mutants, goals)
+
+Listing ``active`` under ``[[retimed]]`` was tried with ``--only rtl``: the check then failed
+because nothing behind it changed in its random runs (the lanes never run without a loaded
+descriptor), so the listing was taken out again. The fix needs the register kept through
+synthesis, or a reset on ``active``, and a top run from synthesis.
+
+Own scripts on route-10's top (route-8's partition)
+---------------------------------------------------
+
+- ``scripts/flat_timing.sh regen_top``: passes in both modes at every corner; func slow setup
+  +0.291 ns, func fast hold +0.007 ns, nominal parasitics.
+- ``scripts/layer_rc.sh regen_top`` against the values fitted on route-7: Metal2 C -1.3%,
+  Metal3 +2.5%, Metal4 -1.1%, Metal5 -9.5% (fails), R and vias within 0.3%.
+- ``scripts/stage_margins.py regen_top``: fails; placement +0.381 ns after its margin (0.322 ns
+  above sign-off), tree -0.277 ns and global route -0.246 ns (0.336 and 0.305 ns under).
+- ``scripts/ir_budget.py``: passes; VDD 0.404% and VSS 0.414% over both levels against 3%.
+- ``scripts/idle_power.sh final``: passes; idle standard-cell power 8.88% of full load.
+
+What was not run
+----------------
+
+No release run from a fresh clone was made, the views were not written again, and the top's
+stage margins and layer RC were not set again from this run. The partition was not run.
+CI (``make ci`` through ``.ci/run`` with an empty ``HOME``) passes from a clean clone of
+``6780aaa``; the later commits change the top's sign-off configuration back to ``b2a529c``'s,
+the records, ``signoff/pending`` and the README.

@@ -294,3 +294,14 @@ and DRC figures exist only from the stages that produce them.
      - 0 router markers, 0 antenna nets
      -
      - :doc:`route-10`
+   * - route-10
+     - ``b2a529c``, make
+     - ``regen_top``
+     - sign-off
+     - +0.059
+     - 0
+     - +0.016
+     - 0
+     - clean
+     - 1,323,975
+     - :doc:`route-10`

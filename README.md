@@ -12,52 +12,51 @@ with four placed copies of one hardened partition (`regen_part`) that hold the c
 The partition `regen_part` is **signed off**: the sign-off command gives `SIGNOFF PASS regen_part`
 on the layout of run route-8 (flow of commit `8d1299f`, built by make with the layer RC fitted on
 route-7), and its figures are recorded in `runs/signoff.csv`. The block as a whole is **not
-signed off**. The top `regen_top` has no passing sign-off run. Route-7's top routed clean and
-failed on setup (-0.145 ns on 5 lane endpoints), hold (-0.003 ns), 19 slew misses, clock slew
-(198 ps against 150 ps) and the RTL comparison of 926 lane registers, and its stopped DRC run had
-found five NW.b1 markers. Route-8 takes a fix for each: the lanes register each channel's fetch
-address, the top's synthesis keeps register arrays as named registers, far clock registers get
-buffers, the ECO sizes slow drivers in two rounds with wider margins, and rows stand 2.5 um clear
-of the macros. Route-8's top read -0.138 ns at global route, and its detailed route was
-stopped in its seventh iteration at 5,108 markers, so none of those fixes has a top sign-off
-yet. Route-9 (`runs/route-9.rst`) placed the cause: half of the router's markers lie in the SRAM
-channels at the spine's two ends (38.5% in the east one). Its first fix, spare tracks on Metal3
-to Metal5 at global route, made the first route 2 ns slower and stopped on a known global-router
-fault (GRT-0183), and was taken out; the next attempts are listed in `signoff/pending`, which
-holds every open item. Commit `c0c2615`, which moved the ECO's repeater step into the flow
-library with the same commands, was reverted because it made make redo every stage of both
-levels; with it reverted, make rebuilt the partition's first stages byte for byte, so route-8's
-partition stands at the current commit.
+signed off**: the top `regen_top` has no passing sign-off run.
+
+Route-10 (`runs/route-10.rst`, flow of commit `b2a529c`, every top stage run by make) is the
+first top that routes clean since the fixes of route-8: its detailed route converged to no
+marker in 9 iterations and 47 minutes, where route-8's stood at 5,108 markers after 7 iterations
+and 3.3 hours. Two causes were fixed: the pin placer had packed the `cnc_` and `sym_` pins into
+29 um and 62 um where the router's markers were densest, and the clock tree was built of the
+strongest buffer throughout. Its sign-off run passes setup, hold, electrical, routing, antenna,
+LVS, DRC, static IR, equivalence with the synthesized netlist, and the rest, and is open on two
+items: the RTL comparison misses 1,128 registers, all through each lane's `active[0]`, which
+synthesis replaces by the constant that is its only loaded value; and one `clk` port register,
+the `win_strobe` capture in the sequencer, is clocked 1.124 ns after the port registers' mean at
+the slow corner against 0.5 ns. Its DRC is clean. The flat timing across the hierarchy passes in both modes at
+every corner. `signoff/pending` holds every open item with its figures.
 
 ![regen_part after routing](runs/route-8-regen_part.png)
 
 The picture is the routed partition of run route-8: the four SRAMs in two facing pairs on the
 west, their channels, and the logic toward the port corner at the bottom right.
 
-![regen_top after routing](runs/route-7-regen_top.png)
+![regen_top after routing](runs/route-10-regen_top.png)
 
-The routed top of run route-7 with the partitions' layouts merged in: the four partitions, the
+The routed top of run route-10 with the partitions' layouts merged in: the four partitions, the
 spine between them with the symbol buffers on the west and the context and path tables on the
-east, each pair against the spine's edges, and the top's logic in the channels between.
+east, each pair against the spine's edges, the top's logic in the channels between, and the `cnc_` pins
+spread over the east channel.
 
 | Target | Specification | Measured | Source |
 | --- | --- | --- | --- |
-| Core clock | 115.2 MHz (8.6805 ns), setup at 1.08 V, 125 C, 5% OCV, 0.26 ns uncertainty | `regen_part` setup slack +0.511 ns in its passing sign-off run; `regen_top` -0.145 ns (route-7, 5 endpoints in the chip synthesizer lanes), and -0.138 ns at route-8's global route | route-8 partition, route-7 top |
+| Core clock | 115.2 MHz (8.6805 ns), setup at 1.08 V, 125 C, 5% OCV, 0.26 ns uncertainty | `regen_part` setup slack +0.511 ns in its passing sign-off run; `regen_top` +0.059 ns in its sign-off run (the partitions timed by their Liberty views) | route-8 partition, route-10 top |
 | Sustained rate | at least 6 chip updates a cycle over 60 streams | 7.80 (122,880 updates in 15,757 cycles), `UPD_QUEUE_DEPTH` 4 | bench `workload`, commit `8a550f8` |
 | Write latency | at most 6 edges from the `upd_` pins | 5, for every update | formal proof, `make prove` |
 | Cells | about 15,000 a partition and 15,000 of the top's own | 10,995 in the partition (the sign-off count) and 40,067 at the top without buffers and ties, after synthesis | route-5, placement-2 |
-| Placed cells | about 75,000 | about 119,000 before the top's clock tree (4 x 14,366 and 61,236) | route-8 |
+| Placed cells | about 75,000 | about 118,700 before the top's clock tree (4 x 14,366 and 61,194) | route-8 partition, route-10 top |
 | SRAMs | 20 | 20 | synthesis |
 | Partition floorplan | 1.4:1 at 52% starting utilization | 1.400:1 core, 52.0% planned, 56.16% routed | route-7, `scripts/check_floorplan.tcl` |
 | Channels between partitions | at most 40 um | 20.16 um | placement-2 |
-| Hold | slow and fast corners | `regen_part` +0.040 ns at the fast corner; `regen_top` -0.003 ns at the fast corner (2 endpoints) | route-8 partition, route-7 top |
-| Electrical | Liberty and SDC slew, capacitance and fanout limits | `regen_part` no miss (the run's first sign-off read 12 slew misses, closed by the ECO's driver sizing); `regen_top` 19 slew misses at the slow corner, worst 1.311 ns against 1 ns, and clock slew 198 ps against 150 ps at the typical corner | route-8 partition, route-7 top |
-| Static IR drop | 3% a rail (1.5% each level) | worst pin, typical corner: `regen_part` 0.09% (route-8; 0.10% and 0.09% in route-7), `regen_top` 0.27% (VDD) and 0.53% (VSS), sums 0.37% and 0.62% | route-7 and route-8, `scripts/ir_budget.py` on route-7 |
-| Flat timing | every mode and corner | `regen_part` passes (setup +0.531 ns, hold +0.026 ns, route-8); across the hierarchy route-7 passes at slow and typical (setup +0.025 ns) and fails hold at the fast corner by -0.035 ns, nominal parasitics at every corner | route-8 partition, route-7 top, `scripts/flat_timing.sh` |
-| Idle power | at most 15% of full load | 8.55% on the final netlists with their parasitics (5.01% on the synthesized ones) | route-6 top and route-5 partition, `scripts/idle_power.sh final` |
-| Layer RC | within 5% of extraction, judged on the least-squares fit | values fitted on route-7 against route-8's routed partition: Metal2 capacitance +5.4% (missed by 0.4%), Metal3 -3.9%, Metal4 -0.2%, Metal5 +4.2%, R within 0.7%; the top was not measured in route-8; with the kit's values route-7 read up to +16.0% in the partition and +19.7% at the top | route-8, route-7, `scripts/layer_rc.sh` |
-| Stage margins | within 0.3 ns of sign-off, never above | `regen_part` fails in route-8, its stages 0.334, 0.504 and 0.381 ns under sign-off (+0.511 ns after the ECO's sizing); `regen_top` failed in route-7, and its margins by level are not yet confirmed | route-8 partition, route-7 top, `scripts/stage_margins.py` |
-| DRC, LVS | clean | `regen_part` clean; `regen_top` routing, antenna and LVS clean, and its stopped DRC run had found five NW.b1 markers | route-8 partition, route-7 top |
+| Hold | slow and fast corners | `regen_part` +0.040 ns at the fast corner; `regen_top` +0.016 ns at the fast corner | route-8 partition, route-10 top |
+| Electrical | Liberty and SDC slew, capacitance and fanout limits | `regen_part` no miss (the run's first sign-off read 12 slew misses, closed by the ECO's driver sizing); `regen_top` no miss, and clock slew 107 ps against 150 ps at the typical corner | route-8 partition, route-10 top |
+| Static IR drop | 3% a rail (1.5% each level) | worst pin, typical corner: `regen_part` 0.080% (VDD) and 0.092% (VSS), `regen_top` 0.324% and 0.322%, sums 0.404% and 0.414% | route-8 partition, route-10 top, `scripts/ir_budget.py` |
+| Flat timing | every mode and corner | `regen_part` passes (setup +0.531 ns, hold +0.026 ns, route-8); across the hierarchy the top passes in both modes at every corner (setup +0.291 ns at slow, hold +0.007 ns at fast), nominal parasitics at every corner | route-8 partition, route-10 top, `scripts/flat_timing.sh` |
+| Idle power | at most 15% of full load | 8.88% on the final netlists with their parasitics (5.01% on the synthesized ones) | route-10 top and route-8 partition, `scripts/idle_power.sh final` |
+| Layer RC | within 5% of extraction, judged on the least-squares fit | values fitted on route-7 against route-8's routed partition: Metal2 capacitance +5.4% (missed by 0.4%), Metal3 -3.9%, Metal4 -0.2%, Metal5 +4.2%, R within 0.7%; route-10's routed top against its values fitted on route-7: Metal2 -1.3%, Metal3 +2.5%, Metal4 -1.1%, Metal5 -9.5% (missed), R within 0.3%; with the kit's values route-7 read up to +16.0% in the partition and +19.7% at the top | route-8, route-10, route-7, `scripts/layer_rc.sh` |
+| Stage margins | within 0.3 ns of sign-off, never above | `regen_part` fails in route-8, its stages 0.334, 0.504 and 0.381 ns under sign-off (+0.511 ns after the ECO's sizing); `regen_top` fails in route-10 against +0.059 ns: placement 0.322 ns above, tree and global route 0.336 and 0.305 ns under | route-8 partition, route-10 top, `scripts/stage_margins.py` |
+| DRC, LVS | clean | `regen_part` clean; `regen_top` clean | route-8 partition, route-10 top |
 
 The figures come from the runs named in the last column, recorded in `runs/`. The top's route-5
 figures come from its stage scripts run one after another outside make, with the flow of the
