@@ -22,10 +22,12 @@ and 3.3 hours. Two causes were fixed: the pin placer had packed the `cnc_` and `
 strongest buffer throughout. Its sign-off run passes setup, hold, electrical, routing, antenna,
 LVS, DRC, static IR, equivalence with the synthesized netlist, and the rest, and is open on two
 items: the RTL comparison misses 1,128 registers, all through each lane's `active[0]`, which
-synthesis replaces by the constant that is its only loaded value; and one `clk` port register,
-the `win_strobe` capture in the sequencer, is clocked 1.124 ns after the port registers' mean at
-the slow corner against 0.5 ns. Its DRC is clean. The flat timing across the hierarchy passes in both modes at
-every corner. `signoff/pending` holds every open item with its figures.
+synthesis replaces by the constant that is its only loaded value; and the `clk` port registers
+spread too far: 66 of 118 lie over 0.5 ns from their mean at the slow corner, worst the
+`win_strobe` capture in the sequencer at 1.124 ns. Of the own scripts, flat timing across the
+hierarchy (both modes, every corner), the IR budget and idle power pass on route-10, and the
+top's stage margins and its Metal5 capacitance (-9.5%) fail. `signoff/pending` holds every open
+item with its figures.
 
 ![regen_part after routing](runs/route-8-regen_part.png)
 
