@@ -73,6 +73,8 @@ module regen_lane (
   logic [7:0]  code [CHANNELS];
   logic [2:0]  sf_log [CHANNELS];
   logic [7:0]  active;
+  logic [7:1]  active_loaded;  // channels 1 to 7, loaded at each swap
+  assign active = {active_loaded, 1'b1};  // channel 0 is always active
   logic [7:0]  branch;
   logic [8:0]  base [CHANNELS];
   logic [5:0]  fetch_half [CHANNELS];
@@ -432,8 +434,9 @@ module regen_lane (
       out_tap_i <= next_tap_i;
       out_tap_q <= next_tap_q;
       out_shift <= next_shift;
+      for (int c = 1; c < CHANNELS; c++)
+        active_loaded[c] <= (3'(c) <= next_channels);
       for (int c = 0; c < CHANNELS; c++) begin
-        active[c] <= (3'(c) <= next_channels);
         gain[c] <= next_gain[c];
         code[c] <= next_code[c];
         sf_log[c] <= next_sf_log[c];
