@@ -62,3 +62,19 @@ set clock_leaf_reach 250
 # route read -3.418 ns against route-8's -1.372 ns, and the third repair
 # round's incremental route stopped with GRT-0183 (heap underflow in 3D maze
 # routing) on a clock net, so the top keeps the stage's values.
+
+# Clock the port registers within 0.12 ns of their mean
+# The ports are budgeted from the mean clock arrival, and the sign-off holds
+# each port register to 0.5 ns of the port registers' mean. Route-10's tree
+# put u_ctrl/u_sequencer.strobe_captured 1.124 ns after that mean at the slow
+# corner, with 66 of the 118 port registers of clk over 0.5 ns: the
+# win_strobe capture sits on the free tree's delay chain, the sym_data
+# registers behind u_ctrl's store gate, and the cnc_ registers and the scan
+# chain ends behind gated trees of fewer levels. On the placed top with the
+# early partition views the step takes the 118 registers of clk from
+# 0.916 ns first to last to 0.246 ns, and the 108 of axi_clk from 0.344 ns
+# to 0.170 ns.
+set port_register_window 0.12
+set port_register_clocks {clk axi_clk}
+set port_register_inputs {s_axi_* sym_* win_strobe cnc_ready scan_in*}
+set port_register_outputs {s_axi_* irq sym_ready cnc_* scan_out*}

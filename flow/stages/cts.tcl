@@ -230,6 +230,143 @@ if {[info exists clock_leaf_reach]} {
 }
 estimate_parasitics -placement
 
+# Clock the port registers of each clock within a window of their mean, where the level asks for it
+# The tree builder balances every branch to the deepest, but the registers
+# behind the port paths sit on branches of different depth: behind gates of
+# their own, or on the free tree's delay chains. The ports are budgeted from
+# the mean clock arrival, so a port register clocked far from it takes the
+# difference out of its port budget. Each group of port registers on one
+# tree net that is clocked too late is hung on an earlier net of its own
+# branch (down to its clock gate) through a new buffer; a group clocked too
+# early gets buffers in front of it.
+proc port_registers {clock} {
+  set inputs [get_ports -quiet -filter "direction == input" $::port_register_inputs]
+  set outputs [get_ports -quiet -filter "direction == output" $::port_register_outputs]
+  set found {}
+  # Each search's paths are read before the next search, which frees them
+  foreach search [list \
+      [list endpoint -from $inputs -to [get_clocks $clock] -endpoint_path_count 1] \
+      [list startpoint -from [get_clocks $clock] -to $outputs -endpoint_path_count 100 -unique_paths_to_endpoint]] {
+    foreach path [find_timing_paths {*}[lrange $search 1 end] -path_delay max -group_path_count 100000] {
+      foreach pin [list [get_property $path [lindex $search 0]]] {
+        if {[sta::Pin_is_top_level_port $pin]} continue
+        set cell [get_cells -quiet -of_objects $pin]
+        if {$cell eq ""} continue
+        set inst [sta::sta_to_db_inst $cell]
+        if {[is_flop $inst] && [$inst findITerm CLK] ne "NULL"} { dict set found [$inst getName] $inst }
+      }
+    }
+  }
+  return [dict values $found]
+}
+proc clock_domain_nets {net} {
+  # Climb through clock buffers to the net that a clock gate or the pin drives
+  while 1 {
+    set driver [driver_of $net]
+    if {$driver eq "" || [[$driver getMaster] getName] ni $::clock_buffers} break
+    set input [[$driver findITerm A] getNet]
+    if {$input eq "NULL"} break
+    set net $input
+  }
+  set nets [list $net]
+  for {set i 0} {$i < [llength $nets]} {incr i} {
+    foreach term [[lindex $nets $i] getITerms] {
+      if {[$term isOutputSignal] || [[[$term getInst] getMaster] getName] ni $::clock_buffers} continue
+      set output [[[$term getInst] findITerm X] getNet]
+      if {$output ne "NULL"} { lappend nets $output }
+    }
+  }
+  return $nets
+}
+proc net_arrival {net} {
+  set driver [driver_of $net]
+  if {$driver eq ""} { return "" }
+  # A buffer added in this round has no arrival until the timer runs again
+  set kind [[$driver getMaster] getName]
+  set terminal [expr {$kind in $::clock_buffers ? "X" : ($kind in $::clock_gates ? "GCLK" : "")}]
+  if {$terminal eq ""} { return "" }
+  set path [sta::vertex_worst_arrival_path_rf [lindex [[timer_pin $driver $terminal] vertices] 0] rise max]
+  if {$path eq "NULL"} { return "" }
+  return [$path arrival]
+}
+proc port_register_arrivals {clock} {
+  estimate_parasitics -placement
+  sta::worst_slack_cmd max
+  set arrivals {}
+  foreach inst [port_registers $clock] { dict set arrivals $inst [clock_arrival $inst CLK] }
+  return $arrivals
+}
+if {[info exists port_register_window]} {
+  set port_count 0
+  estimate_parasitics -placement
+  sta::worst_slack_cmd max
+  set tree_delays {}
+  foreach inst [$block getInsts] {
+    if {[string match clkbuf* [$inst getName]]} {
+      lappend tree_delays [expr {[clock_arrival $inst X] - [clock_arrival $inst A]}]
+    }
+  }
+  set buffer_delay [expr {[tcl::mathop::+ {*}$tree_delays] / [llength $tree_delays]}]
+  foreach clock $port_register_clocks {
+    for {set round 1} {$round <= 3} {incr round} {
+      set arrivals [port_register_arrivals $clock]
+      set values [dict values $arrivals]
+      set mean [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+      set spread [expr {([tcl::mathfunc::max {*}$values] - [tcl::mathfunc::min {*}$values]) * 1e9}]
+      log_step [format "%s: %d port registers at %.3f ns on average, %.3f ns from first to last (round %d)" \
+        $clock [llength $values] [expr {$mean * 1e9}] $spread $round]
+      if {$round == 3} break
+      # Group the registers by their tree net
+      set groups {}
+      dict for {inst arrival} $arrivals { dict lappend groups [[$inst findITerm CLK] getNet] $inst }
+      set moved 0
+      dict for {net insts} $groups {
+        set offset [expr {[tcl::mathop::+ {*}[lmap inst $insts { dict get $arrivals $inst }]] / [llength $insts] - $mean}]
+        if {abs($offset) <= $port_register_window * 1e-9} continue
+        set x [expr {[tcl::mathop::+ {*}[lmap inst $insts { lindex [$inst getLocation] 0 }]] / double([llength $insts]) / $dbu}]
+        set y [expr {[tcl::mathop::+ {*}[lmap inst $insts { lindex [$inst getLocation] 1 }]] / double([llength $insts]) / $dbu}]
+        set loads [lmap inst $insts { $inst findITerm CLK }]
+        if {$offset > 0} {
+          # Hang the group on the net of its branch that comes one buffer ahead of the mean
+          set target [expr {$mean - $buffer_delay}]
+          set best ""
+          set best_cost 1e9
+          foreach candidate [clock_domain_nets $net] {
+            if {$candidate eq $net || [llength [$candidate getITerms]] >= $clock_tree_cluster_size} continue
+            set arrival [net_arrival $candidate]
+            if {$arrival eq ""} continue
+            lassign [[driver_of $candidate] getLocation] driver_x driver_y
+            set distance [expr {(abs($driver_x / double($dbu) - $x) + abs($driver_y / double($dbu) - $y))}]
+            set cost [expr {abs($arrival - $target) * 1e9 + $distance / 2000.0}]
+            if {$cost < $best_cost} { set best $candidate; set best_cost $cost }
+          }
+          if {$best eq "" || [net_arrival $best] >= [dict get $arrivals [lindex $insts 0]] - $buffer_delay} {
+            log_step [format "%s: %d port registers on %s stay %.3f ns late, no earlier net on their branch" \
+              $clock [llength $insts] [$net getName] [expr {$offset * 1e9}]]
+            continue
+          }
+          add_clock_buffer clock_port_$port_count $sram_clock_buffer $best $loads $x $y
+          log_step [format "%s: %d port registers on %s, %.3f ns late, hung on %s" \
+            $clock [llength $insts] [$net getName] [expr {$offset * 1e9}] [$best getName]]
+          incr port_count
+        } else {
+          # Put buffers in front of the group
+          set count [expr {max(1, round(-$offset / $buffer_delay))}]
+          for {set i 0} {$i < $count} {incr i} {
+            set buffer [add_clock_buffer clock_port_$port_count $sram_clock_buffer $net $loads $x $y]
+            set net [[$buffer findITerm X] getNet]
+            incr port_count
+          }
+          log_step [format "%s: %d port registers on %s, %.3f ns early, behind %d buffers" \
+            $clock [llength $insts] [[[lindex $loads 0] getNet] getName] [expr {-$offset * 1e9}] $count]
+        }
+        incr moved
+      }
+      if {$moved == 0} break
+    }
+  }
+}
+
 # Hang each SRAM and partition on the tree net whose arrival, plus one buffer, is its advance ahead of its capture registers
 # Only the branch of the SRAM's own clock, down to the next clock gate, is
 # searched, because a gate further down stops the clock when its registers
