@@ -205,6 +205,21 @@ alone, so the trunk keeps its balance. On route-7's placement that took 505 buff
 chains, and the worst register clock slew at the slow corner fell from 176 ps to 107 ps on the
 placement estimate.
 
+The ports are budgeted from the mean clock arrival of each clock's registers, and the
+registers on the port paths must be clocked within 0.5 ns of their own mean at every corner.
+They sit on branches of different depth: the ``win_strobe`` capture on the free tree's delay
+chain, the ``sym_data`` registers behind ``u_ctrl``'s store gate, the ``cnc_`` registers
+behind the drain gate and the scan chain ends in the lanes behind two gates. After the tree is
+built, the clock tree stage therefore groups the port registers of ``clk`` and ``axi_clk`` by
+tree net. A group more than 0.12 ns after the mean is hung through a new ``sg13g2_buf_8`` on an
+earlier net of its own branch, never above its clock gate, and a group more than 0.12 ns
+before it gets buffers in front of it. The window is a quarter of the sign-off's 0.5 ns, to leave
+room for what routing and extraction add to the spread, which has not been measured on a
+routed top with the step.
+On route-11's placement the 118 ``clk`` port registers went from 0.916 ns first to last to
+0.246 ns, and the 108 of ``axi_clk`` from 0.344 ns to 0.170 ns (slow corner, placement
+estimate).
+
 Clock gating and idle power
 ---------------------------
 

@@ -305,3 +305,58 @@ and DRC figures exist only from the stages that produce them.
      - clean
      - 1,323,975
      - :doc:`route-10`
+   * - route-11
+     - ``682b14d``, make
+     - ``regen_part``
+     - sign-off (route-8 rebuilt on an empty folder, the same to the byte)
+     - +0.511
+     - 0
+     - +0.040
+     - 0
+     - clean
+     - 211,365
+     - :doc:`route-11`
+   * - route-11
+     - ``91c6895`` to placement, ``682b14d`` from the tree, make
+     - ``regen_top``
+     - detailed placement
+     - +0.769
+     - 0
+     - not run
+     - not run
+     - not run
+     -
+     - :doc:`route-11`
+   * - route-11
+     - ``682b14d``, make
+     - ``regen_top``
+     - clock tree
+     - +0.099
+     - 0
+     - +0.047
+     - not run
+     - not run
+     -
+     - :doc:`route-11`
+   * - route-11
+     - ``682b14d``, make
+     - ``regen_top``
+     - global route, after repair
+     - +0.113
+     - 0
+     - +0.057
+     - 0
+     - not run
+     -
+     - :doc:`route-11`
+   * - route-11
+     - ``682b14d``, make
+     - ``regen_top``
+     - detailed route, 33rd iteration, still running
+     -
+     -
+     -
+     -
+     - 8 router markers
+     -
+     - :doc:`route-11`

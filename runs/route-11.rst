@@ -1,0 +1,179 @@
+Both levels rebuilt on an empty build folder, port registers held together at the top
+=====================================================================================
+
+Route-11 builds both levels by make on an empty ``build/`` folder, after the machine that held
+route-8's and route-10's databases was replaced. It carries two changes that route-10's sign-off
+report asked for: each lane's channel 0 is now a constant in the RTL (the ``rtl`` check), and the
+clock tree stage holds the top's port registers within 0.12 ns of their mean (the ``clocks``
+check). It is not the release run of the block: it was started by stage targets
+(``make part-final THREADS=8``, then ``make top-place THREADS=6`` beside the partition's
+routing, then ``make top-final THREADS=12``), and the clock tree stage was changed after the
+partition's tree had been built. The partition's tree stage was built again at 8 threads after
+that change and came out the same to the byte, so every partition stage stands for the flow of
+the commit that the top started from, ``682b14d``.
+
+Changes
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Change
+     - File
+     - Commit
+   * - Each lane's channel 0 is the constant 1 (``active = {active_loaded, 1'b1}``). Route-10's
+       ``rtl`` check found 1,128 registers differing through ``active[0]``, a register whose
+       only loaded value was 1 and which had no reset, so synthesis folded it to 1 while the
+       check started the RTL's register at any value. The top's bench, coverage and mutation
+       checks pass on the change (mutants 96.7%, workload 122,880 chip updates in 15,757
+       cycles).
+     - ``rtl/regen_lane.sv``
+     - ``91c6895``
+   * - After the tree is built, the port registers of ``clk`` and ``axi_clk`` are grouped by
+       tree net. A group more than 0.12 ns after the mean is hung through a new
+       ``sg13g2_buf_8`` on an earlier net of its own branch (down to its clock gate), and a
+       group more than 0.12 ns before it gets buffers in front, in up to two rounds.
+     - ``flow/stages/cts.tcl``, ``flow/regen_top/clock.tcl``
+     - ``682b14d``
+   * - Stage margins: the partition's fitted to route-7 and route-8, the top's set from
+       route-10 (script settings only; no stage reads them).
+     - ``scripts/stage_margins.toml``
+     - ``91c6895``, ``f557f45``
+
+Port registers at the tree
+--------------------------
+
+The step was first tried on the placed top with the placed partition's timing views (the
+partition's mean latency set to route-8's 2.12 ns), stopped before the tree's timing repair.
+Without the step, the 118 port registers of ``clk`` (the sign-off's count) spread over
+0.916 ns, first to last, at the slow corner on the placement estimate: the ``win_strobe``
+capture ``u_ctrl/u_sequencer.strobe_captured`` at +0.315 ns from their mean, on the free
+tree's delay chain (38 delay buffers), the 64 ``sym_data`` registers behind ``u_ctrl``'s store
+gate at +0.22 ns, the 34 ``cnc_`` registers behind the drain gate at -0.33 ns and the scan
+chain ends in the lanes at down to -0.575 ns. With the step, in the run's own tree stage:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Port registers
+     - Before the step
+     - After round 1
+     - After round 2
+   * - ``clk``
+     - 118
+     - 0.916 ns first to last, mean 5.664 ns
+     - 0.367 ns
+     - 0.246 ns, mean 5.708 ns
+   * - ``axi_clk``
+     - 108
+     - 0.344 ns (before its 41 balancing buffers)
+     - 0.170 ns
+     -
+
+After the tree's timing repair and legalization (``cts.odb``, placement estimate, slow
+corner) the ``clk`` port registers lie from 5.545 to 5.898 ns around a mean of 5.733 ns, and
+``axi_clk``'s from 5.448 to 5.608 ns around 5.509 ns; none is more than 0.5 ns from its
+mean. Over both rounds and both clocks, 19 early groups got 31 buffers in front of them and 21
+late groups were hung on an earlier net; 11 groups on the store gate's leaves found no earlier
+net on their branch in round 1 and stayed 0.14 ns late, within the window once the mean had
+moved.
+
+Partition
+---------
+
+Every partition stage gave route-8's figures again: global route -0.181 ns first and +0.130 ns
+after repair, the ECO's rounds +0.346 and -0.193 ns, and sign-off +0.511 ns. The partition's
+tree stage, run again after the tree stage's change, wrote a ``cts.odb`` with the same MD5 sum,
+so make kept every later partition stage. Stage times at 8 threads: global placement 34 s, tree
+33 s, global route 39 s, detailed route 37 minutes, ECO 21 minutes, final 21 s; the whole
+partition took 60 minutes from an empty folder.
+
+``signoff run signoff/regen_part.toml`` on the rebuilt final database: ``SIGNOFF PASS
+regen_part: 30 passed; not applicable: frozen, rebuilt, levels, faults`` (DRC 367 s of it),
+``record`` included, since the figures match route-8's rows of ``runs/signoff.csv``.
+
+Own scripts on the partition:
+
+- ``scripts/flat_timing.sh regen_part``: passes; func slow setup +0.531 ns (route-8's figure).
+- ``scripts/layer_rc.sh regen_part``: fails as in route-8, Metal2 capacitance +5.4% against
+  the values fitted on route-7 (the data is route-8's).
+- ``scripts/stage_margins.py regen_part``: passes with the new margins, 0.224, 0.284 and
+  0.251 ns under sign-off; but the margins were fitted to route-8, which this run repeats, so
+  the pass is not a confirmation.
+
+Top
+---
+
+Slow corner, the stage's own parasitics.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - route-10
+     - route-11
+   * - detailed placement
+     - +0.881 ns, 61,194 cells (12 threads)
+     - +0.769 ns, 61,334 cells (6 threads, beside the partition's routing)
+   * - clock tree
+     - +0.043 ns, hold +0.046 ns, 3,221 hold buffers, mean ``clk`` register latency 5.046 ns
+     - +0.099 ns, hold +0.047 ns, 3,143 hold buffers (3,262 endpoints before repair), mean
+       ``clk`` register latency 5.378 ns before repair, ``axi_clk`` 5.396 ns after 41
+       balancing buffers, 9.6 minutes
+   * - global route, first route
+     - -0.444 ns (TNS -1.795 ns), 5,533,077 um; Metal2 56.6%, Metal3 49.1%, Metal4 14.9%,
+       Metal5 8.8%
+     - -0.589 ns (TNS -2.759 ns), hold -0.107 ns, 6,042,708 um; Metal2 57.9%, Metal3 52.5%,
+       Metal4 19.0%, Metal5 10.9%, TopMetal1 2.1%
+   * - global route, after repair
+     - +0.104 ns, hold +0.038 ns, 6 slew and capacitance misses left
+     - +0.113 ns, hold +0.057 ns, no overflow, 8 slew misses left (the outputs of four of the
+       lanes' inferred enable gates, up to 1.43 ns against 1.00 ns, into the first buffer of
+       their trees), 3.4 minutes
+
+The first route is 9% longer than route-10's. The placement differs (6 threads against 12, and
+the lanes' RTL change), and the share of each cause was not separated.
+
+Detailed route
+--------------
+
+Markers after each iteration (12 threads):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Iterations
+     - route-10
+     - route-11
+   * - 0 to 3
+     - 35,862, 11,803, 10,940, 499
+     - 43,722, 15,436, 14,520, 2,811
+   * - 4 to 7
+     - 100, 24, 10, 10
+     - 1,583, 758, 399, 320
+   * - 8 to 11
+     - 0 (converged)
+     - 320, 199, 102, 85
+   * - 12 to 31
+     -
+     - 85 to 9, of which the "stubborn tiles" iterations (13, 16, 21, 28) took 7 to 12
+       minutes each on about 1.5 of the 12 threads
+
+At the time of this record the router had reached 8 markers after 33 iterations and about
+2.4 hours, and was left running; its antenna rounds, the ECO (76 minutes in route-10) and the
+final stage were still to come, and then the sign-off run (about 90 minutes), so no top sign-off
+could finish within the session. Where the last markers lie is not known until the router
+writes ``route_drc.rpt`` at its end. The first route's extra 0.5 m of wire and Metal3's 52.5%
+against 49.1% are the only readings that tell this placement from route-10's; they were not
+traced to a cause.
+
+What was not run
+----------------
+
+- No top sign-off run on route-11, so the ``rtl`` and ``clocks`` fixes have no layout reading,
+  and the top's new stage margins and its layer RC are not judged.
+- The port registers' spread on a routed, extracted top was not measured.
+- No release run from a fresh clone, no ``make views``, and no ``--release`` sign-off.
+
+CI (``HOME= bash .ci/run`` on a fresh clone of ``02f5aad``) passed in about 18 minutes.

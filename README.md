@@ -10,24 +10,25 @@ with four placed copies of one hardened partition (`regen_part`) that hold the c
 ## Status
 
 The partition `regen_part` is **signed off**: the sign-off command gives `SIGNOFF PASS regen_part`
-on the layout of run route-8 (flow of commit `8d1299f`, built by make with the layer RC fitted on
-route-7), and its figures are recorded in `runs/signoff.csv`. The block as a whole is **not
+on the layout of run route-11, which rebuilt the partition by make on an empty `build/` folder
+(flow of commit `682b14d`, 60 minutes at 8 threads) and repeated route-8's layout to the byte;
+its figures are those of route-8's rows in `runs/signoff.csv`. The block as a whole is **not
 signed off**: the top `regen_top` has no passing sign-off run.
 
-Route-10 (`runs/route-10.rst`, flow of commit `b2a529c`, every top stage run by make) is the
-first top that routes clean since the fixes of route-8: its detailed route converged to no
-marker in 9 iterations and 47 minutes, where route-8's stood at 5,108 markers after 7 iterations
-and 3.3 hours. Two causes were fixed: the pin placer had packed the `cnc_` and `sym_` pins into
-29 um and 62 um where the router's markers were densest, and the clock tree was built of the
-strongest buffer throughout. Its sign-off run passes setup, hold, electrical, routing, antenna,
-LVS, DRC, static IR, equivalence with the synthesized netlist, and the rest, and is open on two
-items: the RTL comparison misses 1,128 registers, all through each lane's `active[0]`, which
-synthesis replaces by the constant that is its only loaded value; and the `clk` port registers
-spread too far: 66 of 118 lie over 0.5 ns from their mean at the slow corner, worst the
-`win_strobe` capture in the sequencer at 1.124 ns. Of the own scripts, flat timing across the
-hierarchy (both modes, every corner), the IR budget and idle power pass on route-10, and the
-top's stage margins and its Metal5 capacitance (-9.5%) fail. `signoff/pending` holds every open
-item with its figures.
+Route-10 (`runs/route-10.rst`) is the top's latest sign-off run. It passes setup, hold,
+electrical, routing, antenna, LVS, DRC, static IR, equivalence and the rest, and is open on two
+items: the RTL comparison missed 1,128 registers through each lane's `active[0]`, and 66 of the
+118 `clk` port registers lay over 0.5 ns from their mean at the slow corner (the `win_strobe`
+capture at 1.124 ns). Route-11 (`runs/route-11.rst`) carries a fix for each: channel 0 is now a
+constant in the RTL, and the clock tree stage holds each clock's port registers within 0.12 ns
+of their mean, which took `clk`'s from 0.916 ns first to last to 0.246 ns on the placement
+estimate. Route-11's top reached the clock tree (+0.099 ns) and global route (+0.113 ns, no
+overflow), but its detailed route converged far more slowly than route-10's (8 markers after
+33 iterations and 2.4 hours) and had not finished when this was written, so neither fix has a
+routed or signed-off reading yet. Of the own scripts, flat timing across the hierarchy, the IR
+budget and idle power passed on route-10's top; the partition's stage margins pass on
+route-11 on the data they were fitted to, and the layer RC (partition Metal2 +5.4%, top
+Metal5 -9.5%) fails. `signoff/pending` holds every open item with its figures.
 
 ![regen_part after routing](runs/route-8-regen_part.png)
 
@@ -43,7 +44,7 @@ spread over the east channel.
 
 | Target | Specification | Measured | Source |
 | --- | --- | --- | --- |
-| Core clock | 115.2 MHz (8.6805 ns), setup at 1.08 V, 125 C, 5% OCV, 0.26 ns uncertainty | `regen_part` setup slack +0.511 ns in its passing sign-off run; `regen_top` +0.059 ns in its sign-off run (the partitions timed by their Liberty views) | route-8 partition, route-10 top |
+| Core clock | 115.2 MHz (8.6805 ns), setup at 1.08 V, 125 C, 5% OCV, 0.26 ns uncertainty | `regen_part` setup slack +0.511 ns in its passing sign-off run; `regen_top` +0.059 ns in its sign-off run (the partitions timed by their Liberty views) | route-8 partition (repeated by route-11), route-10 top |
 | Sustained rate | at least 6 chip updates a cycle over 60 streams | 7.80 (122,880 updates in 15,757 cycles), `UPD_QUEUE_DEPTH` 4 | bench `workload`, commit `8a550f8` |
 | Write latency | at most 6 edges from the `upd_` pins | 5, for every update | formal proof, `make prove` |
 | Cells | about 15,000 a partition and 15,000 of the top's own | 10,995 in the partition (the sign-off count) and 40,067 at the top without buffers and ties, after synthesis | route-5, placement-2 |
@@ -57,7 +58,7 @@ spread over the east channel.
 | Flat timing | every mode and corner | `regen_part` passes (setup +0.531 ns, hold +0.026 ns, route-8); across the hierarchy the top passes in both modes at every corner (setup +0.291 ns at slow, hold +0.007 ns at fast), nominal parasitics at every corner | route-8 partition, route-10 top, `scripts/flat_timing.sh` |
 | Idle power | at most 15% of full load | 8.88% on the final netlists with their parasitics (5.01% on the synthesized ones) | route-10 top and route-8 partition, `scripts/idle_power.sh final` |
 | Layer RC | within 5% of extraction, judged on the least-squares fit | values fitted on route-7 against route-8's routed partition: Metal2 capacitance +5.4% (missed by 0.4%), Metal3 -3.9%, Metal4 -0.2%, Metal5 +4.2%, R within 0.7%; route-10's routed top against its values fitted on route-7: Metal2 -1.3%, Metal3 +2.5%, Metal4 -1.1%, Metal5 -9.5% (missed), R within 0.3%; with the kit's values route-7 read up to +16.0% in the partition and +19.7% at the top | route-8, route-10, route-7, `scripts/layer_rc.sh` |
-| Stage margins | within 0.3 ns of sign-off, never above | `regen_part` fails in route-8, its stages 0.334, 0.504 and 0.381 ns under sign-off (+0.511 ns after the ECO's sizing); `regen_top` fails in route-10 against +0.059 ns: placement 0.322 ns above, tree and global route 0.336 and 0.305 ns under | route-8 partition, route-10 top, `scripts/stage_margins.py` |
+| Stage margins | within 0.3 ns of sign-off, never above | `regen_part` passes on route-11 with margins fitted to route-7 and route-8 (0.224, 0.284 and 0.251 ns under +0.511 ns), which route-11 repeats, so not confirmed; `regen_top` failed in route-10 with route-7's margins (placement 0.322 ns above, tree and global route 0.336 and 0.305 ns under), and its margins set from route-10 have no later routed top to judge them | route-11 partition, route-10 top, `scripts/stage_margins.py` |
 | DRC, LVS | clean | `regen_part` clean; `regen_top` clean | route-8 partition, route-10 top |
 
 The figures come from the runs named in the last column, recorded in `runs/`. The top's route-5
@@ -69,11 +70,13 @@ Open items, including the weaknesses found so far, are listed in `signoff/pendin
 
 ## RTL freeze
 
-The RTL was last changed at commit `a2e3ee1`, for the reason that route-7's top sign-off report
-gave: setup -0.145 ns on the lanes' fetch-address path (`u_chipsynth` lane `run` to
-`fetch_address[34]`, about 30 logic levels). Each lane now keeps the fetch address of every
-channel in a register, so the request path only selects it. The lanes' cycle behaviour, every
-port and every register are unchanged, and the bench, coverage and mutation checks pass on it.
+The RTL was last changed at commit `91c6895`, for the reason that route-10's top sign-off report
+gave: its `rtl` check found 1,128 registers differing from the RTL, all through each lane's
+`active[0]`, a register without reset whose only loaded value was 1, which synthesis folded to
+the constant. Channel 0 is now the constant 1 in the RTL too; the bench, coverage and mutation
+checks pass on it. The change before it, at commit `a2e3ee1`, was for route-7's setup miss on
+the lanes' fetch-address path (about 30 logic levels): each lane keeps the fetch address of
+every channel in a register, so the request path only selects it.
 One candidate stays in `signoff/pending`: the update queues' distance from their partitions' port
 corners. An AXI reset shorter than 5 `axi_clk` cycles has a host rule in `doc/interface.rst`
 instead of an RTL change. Any later RTL change needs a reason from a report, a review or a
