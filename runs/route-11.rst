@@ -168,12 +168,24 @@ writes ``route_drc.rpt`` at its end. The first route's extra 0.5 m of wire and M
 against 49.1% are the only readings that tell this placement from route-10's; they were not
 traced to a cause.
 
+Partition views
+---------------
+
+``make build/views/regen_part/manifest.csv VIEWS_RUN=route-11`` wrote the partition's hand-off
+views from the signed-off database (13 files, commit ``4f1e4cd``), and
+``scripts/check_views.py regen_part --corners slow,fast`` passed: the LEF's 139 signal pins and
+its obstructions match the GDS on Metal1 to TopMetal1, the Liberty pins match the netlist at
+every corner, and the Liberty arcs of the port paths agree with the block's own timing within
+1.9 ps at slow and fast (20 ps allowed). In a parent the view reads hold up to 189.8 ps and
+setup up to 213.0 ps optimistic at slow (not judged; the integration notes give the causes).
+``make check-views-cases`` saw each of the ten bad-input cases fail as it must.
+
 What was not run
 ----------------
 
 - No top sign-off run on route-11, so the ``rtl`` and ``clocks`` fixes have no layout reading,
   and the top's new stage margins and its layer RC are not judged.
 - The port registers' spread on a routed, extracted top was not measured.
-- No release run from a fresh clone, no ``make views``, and no ``--release`` sign-off.
+- No release run from a fresh clone, no top views, and no ``--release`` sign-off.
 
 CI (``HOME= bash .ci/run`` on a fresh clone of ``02f5aad``) passed in about 18 minutes.

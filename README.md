@@ -77,8 +77,9 @@ the constant. Channel 0 is now the constant 1 in the RTL too; the bench, coverag
 checks pass on it. The change before it, at commit `a2e3ee1`, was for route-7's setup miss on
 the lanes' fetch-address path (about 30 logic levels): each lane keeps the fetch address of
 every channel in a register, so the request path only selects it.
-One candidate stays in `signoff/pending`: the update queues' distance from their partitions' port
-corners. An AXI reset shorter than 5 `axi_clk` cycles has a host rule in `doc/interface.rst`
+The update queues stay 300 to 900 um from their partitions' port corners without an RTL change,
+because the paths into the `upd_` pins keep at least 5.5 ns of setup slack (the plan's floorplan
+section, route-7). An AXI reset shorter than 5 `axi_clk` cycles has a host rule in `doc/interface.rst`
 instead of an RTL change. Any later RTL change needs a reason from a report, a review or a
 failing test, named in its commit.
 
