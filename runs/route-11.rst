@@ -180,6 +180,53 @@ every corner, and the Liberty arcs of the port paths agree with the block's own 
 setup up to 213.0 ps optimistic at slow (not judged; the integration notes give the causes).
 ``make check-views-cases`` saw each of the ten bad-input cases fail as it must.
 
+Clock latency at the tree, experiments
+--------------------------------------
+
+Run on route-11's placed top with the placed partition's views, each stopped after the tree and
+before its timing repair, without the ``axi_clk`` balancing chain, at 4 threads; mean and 10th
+to 90th percentile of the ``clk`` register clock arrivals at the slow corner on the placement
+estimate. Nothing here is in the flow yet.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Tree
+     - Mean
+     - 10th to 90th percentile
+     - Earliest, latest
+   * - the flow's (``flow/regen_top/clock.tcl`` of ``682b14d``)
+     - 5.398 ns
+     - 5.162 to 5.651 ns
+     - 3.419, 6.477 ns
+   * - the same with ``-balance_levels``
+     - 5.398 ns
+     - 5.162 to 5.651 ns
+     - the same tree
+   * - trunk buffers 600 um apart instead of 300 um
+     - 5.095 ns
+     - 4.888 to 5.390 ns
+     - 3.242, 6.038 ns
+   * - a ``sg13g2_buf_8`` beside each inferred enable gate
+     - 4.217 ns
+     - 3.482 to 4.927 ns
+     - 2.474, 5.615 ns
+   * - each of the 250 inferred enable gates moved to the middle of its registers
+     - 4.132 ns
+     - 3.739 to 4.587 ns
+     - 2.135, 5.705 ns
+
+The clock path of the median register (``u_chipsynth/g_lane[1].u_lane.symbols[2][63]``, 5.28 ns)
+shows where the time goes: 1.77 ns to the chip synthesizer's root gate, 0.92 ns down the
+gate's tree, ten delay buffers of 0.10 ns each that balance it with deeper branches, then the
+inferred enable gate ``u_chipsynth/enable_gate_1`` (``sg13g2_slgcp_1``, the kit's only gate
+strength) driving 0.12 pF of wire to the first buffer of its own tree at the middle of its
+registers: 0.68 ns and 0.73 ns of slew, and 0.71 ns more down that tree. The same long gate
+outputs are the 8 slew misses left after global route (up to 1.43 ns at
+``u_chipsynth/enable_gate_116/GCLK``). Moving the gates to their registers takes 1.27 ns off the
+mean but widens the spread from 0.49 to 0.85 ns, and its cost on the enable paths was not
+judged.
+
 What was not run
 ----------------
 
