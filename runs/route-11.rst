@@ -227,6 +227,42 @@ outputs are the 8 slew misses left after global route (up to 1.43 ns at
 mean but widens the spread from 0.49 to 0.85 ns, and its cost on the enable paths was not
 judged.
 
+The move was then taken through the whole tree stage (port-register step, ``axi_clk``
+balancing and the timing repair, placed partition views) and the global-route stage (the
+routed partition's views), beside the same two stages of the flow as it stands:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reading
+     - The flow's tree
+     - Enable gates moved
+   * - mean ``clk`` register latency before repair
+     - 5.378 ns
+     - 4.106 ns
+   * - ``axi_clk`` balancing buffers
+     - 41
+     - 28
+   * - ``clk`` port registers, first to last, after the step
+     - 0.246 ns
+     - 0.213 ns
+   * - tree stage: hold buffers, setup, hold
+     - 3,612, +0.099 ns, +0.047 ns
+     - 1,707, +0.082 ns, +0.050 ns
+   * - first global route: setup, wire
+     - -0.589 ns (TNS -2.759 ns), 6,042,708 um (route-11's own stage)
+     - -0.932 ns (TNS -7.696 ns), 6,142,104 um
+   * - global route after repair: setup, hold, slew misses
+     - +0.113 ns, +0.057 ns, 8 (route-11's own stage)
+     - +0.070 ns, -0.140 ns, 0
+
+The move halves the hold buffers and clears the slew misses at the gate outputs, but global
+route leaves one hold miss that its repair could not fix (``RSZ-0064``): ``u_ctrl/irq_level``
+(``clk``) to ``u_ctrl/irq`` (``axi_clk``) at the fast corner, a direct register-to-register
+crossing between the two related clocks, with ``clk``'s register clocked at 1.72 ns behind 25
+delay buffers at the pin. Why the repair does not buffer that path was not found, so the move
+is not in the flow; it stays the lead for the top's clock latency.
+
 What was not run
 ----------------
 
