@@ -25,9 +25,12 @@ of their mean, which took `clk`'s from 0.916 ns first to last to 0.246 ns on the
 estimate. Route-11's top reached the clock tree (+0.099 ns) and global route (+0.113 ns, no
 overflow), but its detailed route converged far more slowly than route-10's (8 markers after
 33 iterations and 2.4 hours) and had not finished when this was written, so neither fix has a
-routed or signed-off reading yet. Of the own scripts, flat timing across the hierarchy, the IR
-budget and idle power passed on route-10's top; the partition's stage margins pass on
-route-11 on the data they were fitted to, and the layer RC (partition Metal2 +5.4%, top
+routed or signed-off reading yet. Flat timing across the hierarchy, the IR budget and idle
+power passed on route-10's top. Tree experiments on route-11's placement found a large part
+of the top's 5.4 ns clock latency in the inferred enable gates, each driving a long wire to its
+own tree; moving them to their registers gives 4.1 ns and half the hold buffers, but leaves
+one hold miss at global route, so it is not in the flow yet. The partition's stage margins pass
+on route-11 on the data they were fitted to, and the layer RC (partition Metal2 +5.4%, top
 Metal5 -9.5%) fails. `signoff/pending` holds every open item with its figures.
 
 ![regen_part after routing](runs/route-8-regen_part.png)
