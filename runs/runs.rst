@@ -352,11 +352,11 @@ and DRC figures exist only from the stages that produce them.
    * - route-11
      - ``682b14d``, make
      - ``regen_top``
-     - detailed route, 33rd iteration, still running
+     - detailed route, 45th iteration, still running
      -
      -
      -
      -
-     - 8 router markers
+     - 4 router markers
      -
      - :doc:`route-11`
