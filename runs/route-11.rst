@@ -265,7 +265,8 @@ route leaves one hold miss that its repair could not fix (``RSZ-0064``): ``u_ctr
 crossing between the two related clocks, with ``clk``'s register clocked at 1.72 ns behind 25
 delay buffers at the pin. The stage's repair runs between ``global_route -start_incremental`` and
 ``-end_incremental``, and in a second try with a hold test added to the rounds' exit it read
--0.141 ns after each of its three rounds. Run alone on the same global-route database after
+-0.141 ns after each of its three rounds; a third try with one more hold repair after the
+rounds, again inside an incremental route, left it too. Run alone on the same global-route database after
 ``estimate_parasitics -global_routing``, ``repair_timing -hold -hold_margin 0.06`` inserted 13
 hold buffers and left +0.060 ns, the ``irq`` path at +0.126 ns. Why the stage's rounds do not
 fix it was not found, so the move is not in the flow; it stays the lead for the top's clock
