@@ -159,12 +159,12 @@ Markers after each iteration (12 threads):
      -
      - 85 to 9, of which the "stubborn tiles" iterations (13, 16, 21, 28) took 7 to 12
        minutes each on about 1.5 of the 12 threads
-   * - 32 to 44
+   * - 32 to 50
      -
-     - 9 to 4
+     - 9 to 2
 
-At the time of this record the router had reached 4 markers after 45 iterations and about
-3.4 hours, and was left running; its antenna rounds, the ECO (76 minutes in route-10) and the
+At the time of this record the router had reached 2 markers after 51 iterations and about
+4.1 hours, and was left running; its antenna rounds, the ECO (76 minutes in route-10) and the
 final stage were still to come, and then the sign-off run (about 90 minutes), so no top sign-off
 could finish within the session. Where the last markers lie is not known until the router
 writes ``route_drc.rpt`` at its end. The first route's extra 0.5 m of wire and Metal3's 52.5%

@@ -352,11 +352,11 @@ and DRC figures exist only from the stages that produce them.
    * - route-11
      - ``682b14d``, make
      - ``regen_top``
-     - detailed route, 45th iteration, still running
+     - detailed route, 51st iteration, still running
      -
      -
      -
      -
-     - 4 router markers
+     - 2 router markers
      -
      - :doc:`route-11`

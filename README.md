@@ -23,8 +23,8 @@ capture at 1.124 ns). Route-11 (`runs/route-11.rst`) carries a fix for each: cha
 constant in the RTL, and the clock tree stage holds each clock's port registers within 0.12 ns
 of their mean, which took `clk`'s from 0.916 ns first to last to 0.246 ns on the placement
 estimate. Route-11's top reached the clock tree (+0.099 ns) and global route (+0.113 ns, no
-overflow), but its detailed route converged far more slowly than route-10's (4 markers after
-45 iterations and 3.4 hours) and had not finished when this was written, so neither fix has a
+overflow), but its detailed route converged far more slowly than route-10's (2 markers after
+51 iterations and 4.1 hours) and had not finished when this was written, so neither fix has a
 routed or signed-off reading yet. Flat timing across the hierarchy, the IR budget and idle
 power passed on route-10's top. Tree experiments on route-11's placement found a large part
 of the top's 5.4 ns clock latency in the inferred enable gates, each driving a long wire to its
