@@ -50,6 +50,15 @@ set balanced_clocks {{clk axi_clk}}
 # after the pin at the slow corner.
 set root_gates_at_sinks 1
 
+# Move each inferred enable gate to the middle of its registers too
+# Synthesis puts an enable gate beside its enable register, and the kit's
+# only gate strength (sg13g2_slgcp_1) then drove up to 0.12 pF of wire to
+# its tree's first buffer: 0.68 ns and 0.73 ns of slew, and the global
+# route's slew misses. On route-11's placement the move took the mean clk
+# register latency from 5.378 to 4.106 ns at the slow corner and the hold
+# buffers from 3,612 to 1,707, with no slew miss left.
+set enable_gates_at_sinks 1
+
 # Buffer registers that lie over 250 um from their tree buffer
 # Route-7 left free registers of u_ctrl and u_issuer on leaf nets 1 mm wide,
 # and 51 clock pins read up to 198 ps of slew against the 150 ps limit.

@@ -68,16 +68,27 @@ proc clock_sinks {net} {
   return $found
 }
 
-# Move each root clock gate to the middle of its registers, where the level asks for it
+# Move each root clock gate, and each inferred enable gate, to the middle of its registers, where the level asks for it
 # A gate at the clock pin starts its gated tree at the edge of the die, so
-# the gated tree's own trunk then spans the die after the gate.
-if {[info exists root_gates_at_sinks] && $root_gates_at_sinks} {
+# the gated tree's own trunk then spans the die after the gate. An enable
+# gate that synthesis inferred is placed beside its enable register, and the
+# kit's only gate strength then drives the wire to the first buffer of its
+# tree at the middle of its registers.
+set root_gates_moved [expr {[info exists root_gates_at_sinks] && $root_gates_at_sinks}]
+set enable_gates_moved [expr {[info exists enable_gates_at_sinks] && $enable_gates_at_sinks}]
+if {$root_gates_moved || $enable_gates_moved} {
   set dbu [$block getDbUnitsPerMicron]
   foreach inst [$block getInsts] {
-    if {[[$inst getMaster] getName] ni $clock_gates || [string match *enable_gate_* [$inst getName]]} continue
-    if {[llength [[[$inst findITerm CLK] getNet] getBTerms]] == 0} continue
+    if {[[$inst getMaster] getName] ni $clock_gates} continue
+    if {[string match *enable_gate_* [$inst getName]]} {
+      if {!$enable_gates_moved || [[$inst findITerm GCLK] getNet] eq "NULL"} continue
+      set kind "enable gate"
+    } else {
+      if {!$root_gates_moved || [llength [[[$inst findITerm CLK] getNet] getBTerms]] == 0} continue
+      set kind "root clock gate"
+    }
     set sinks [clock_sinks [[$inst findITerm GCLK] getNet]]
-    if {[llength $sinks] == 0} { error "flow: root clock gate [$inst getName] clocks nothing" }
+    if {[llength $sinks] == 0} { error "flow: $kind [$inst getName] clocks nothing" }
     set x 0.0
     set y 0.0
     foreach sink $sinks {
@@ -86,8 +97,8 @@ if {[info exists root_gates_at_sinks] && $root_gates_at_sinks} {
       set y [expr {$y + ([$box yMin] + [$box yMax]) / 2.0 / [llength $sinks]}]
     }
     if {![place_near $inst [expr {round($x)}] [expr {round($y)}]]} { error "flow: no free site for [$inst getName]" }
-    log_step [format "root clock gate %s moved to the middle of its %d registers at %.0f %.0f um" \
-      [$inst getName] [llength $sinks] [expr {$x / $dbu}] [expr {$y / $dbu}]]
+    log_step [format "%s %s moved to the middle of its %d registers at %.0f %.0f um" \
+      $kind [$inst getName] [llength $sinks] [expr {$x / $dbu}] [expr {$y / $dbu}]]
   }
 }
 

@@ -22,6 +22,23 @@ proc report_routed {name} {
     [sta::format_time [sta::worst_slack_cmd min] 3]]
 }
 
+# Endpoints with a hold miss, with their setup slack, as {name setup} pairs
+# The list of paths is read whole before any other timing query, since the
+# next search frees it.
+proc hold_miss_endpoints {} {
+  set names {}
+  foreach path [find_timing_paths -path_delay min -slack_max 0 -group_path_count 1000 -endpoint_path_count 1] {
+    set pin [get_property $path endpoint]
+    if {[sta::Pin_is_top_level_port $pin]} continue
+    lappend names [get_full_name $pin]
+  }
+  set misses {}
+  foreach name [lsort -unique $names] {
+    lappend misses [list $name [get_property [get_pins $name] slack_max]]
+  }
+  return $misses
+}
+
 # Put a diode beside each partition input and each gate that a partition drives
 # A partition's abstract has no antenna values, so check_antennas cannot see
 # the gate area behind an input or the metal behind an output. The diodes go
@@ -99,6 +116,37 @@ for {set round 1} {$round <= 3} {incr round} {
   set misses [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
   log_step "repair round $round leaves $misses slew and capacitance misses"
   if {$misses == 0} break
+}
+
+# Mend each hold miss that the rounds leave with a delay cell at its endpoint
+# repair_timing -hold can leave an endpoint in every round (RSZ-0064). With
+# the enable gates moved to their registers, route-11's top kept
+# u_ctrl/irq (clk to axi_clk) at -0.140 ns through all three rounds, with
+# 7.07 ns of setup slack; a delay cell in front of its D pin took it to
+# +0.131 ns. A cell goes in only where the endpoint's setup slack leaves
+# room for it (1 ns, over the delay cell's slow-corner delay), and a miss
+# that is left shows in the stage's report.
+if {![info exists hold_mend_cell]} { set hold_mend_cell sg13g2_dlygate4sd3_1 }
+if {![info exists hold_mend_setup_room]} { set hold_mend_setup_room 1.0 }
+set hold_misses [hold_miss_endpoints]
+if {[llength $hold_misses] > 0} {
+  global_route -start_incremental
+  set count 0
+  foreach miss $hold_misses {
+    lassign $miss name setup
+    if {$setup < $hold_mend_setup_room} {
+      log_step "hold miss at $name left: setup slack $setup ns"
+      continue
+    }
+    insert_buffer -buffer_cell $hold_mend_cell -load_pins [get_pins $name] \
+      -buffer_name hold_mend_$count -net_name hold_mend_net_$count
+    incr count
+  }
+  detailed_placement
+  global_route -end_incremental -congestion_report_file $build/grt_congestion_mended.rpt
+  estimate_parasitics -global_routing
+  log_step [format "%d of %d hold misses mended with %s, worst hold slack %s ns" $count [llength $hold_misses] \
+    $hold_mend_cell [sta::format_time [sta::worst_slack_cmd min] 3]]
 }
 
 # Repair antennas with diodes
