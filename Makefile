@@ -3,6 +3,17 @@
 THREADS ?= 8
 BUILD ?= build
 
+# Thread counts of the layout stages
+# A stage repeats to the byte only at a fixed thread count, so each level's
+# stages run at the count that made the recorded databases, whatever THREADS
+# says: the partition at 8, the top's placement, tree and global route at 3
+# and its routing on at 12. THREADS serves the views and checks.
+PART_THREADS := 8
+TOP_PLACE_THREADS := 3
+TOP_ROUTE_THREADS := 12
+TOP_PLACE_STAGES := floorplan scan pdn global_place stitch detail_place report netlist cts global_route
+stage_threads = $(if $(filter regen_part,$(1)),$(PART_THREADS),$(if $(filter $(2),$(TOP_PLACE_STAGES)),$(TOP_PLACE_THREADS),$(TOP_ROUTE_THREADS)))
+
 PART_RTL ?= rtl/regen_pkg.sv $(wildcard rtl/lib/*.sv) $(wildcard rtl/regen_part*.sv)
 TOP_RTL ?= rtl/regen_pkg.sv $(wildcard rtl/lib/*.sv) $(filter-out rtl/regen_part%,$(wildcard rtl/regen_*.sv))
 PART_SDC ?= constraints/regen_part/func.sdc
@@ -37,7 +48,7 @@ endef
 # $(1) level, $(2) stage script, $(3) constraints, $(4) corner of a timing view
 define openroad
 	@echo "flow: $(1) $(2)$(4) started"
-	@FLOW_LEVEL=$(1) FLOW_BUILD=$(BUILD)/$(1) FLOW_BLOCKS=$(BUILD) FLOW_THREADS=$(THREADS) FLOW_SDC=$(3) FLOW_CORNER=$(4) \
+	@FLOW_LEVEL=$(1) FLOW_BUILD=$(BUILD)/$(1) FLOW_BLOCKS=$(BUILD) FLOW_THREADS=$(call stage_threads,$(1),$(2)) FLOW_SDC=$(3) FLOW_CORNER=$(4) \
 	  /usr/bin/time -f "$(2)$(4) %e s %M kB" -o $(BUILD)/$(1)/$(2)$(4).time \
 	  openroad -no_init -exit flow/stages/$(2).tcl 2>&1 | tee $(BUILD)/$(1)/$(2)$(4).log
 	@cat $(BUILD)/$(1)/$(2)$(4).time
@@ -76,7 +87,7 @@ $(BUILD)/$(1)/pdn.stamp: $(BUILD)/$(1)/scan.odb flow/stages/pdn.tcl flow/$(1)/gr
 $(BUILD)/$(1)/pdn.odb: $(BUILD)/$(1)/pdn.stamp
 	$$(call openroad,$(1),pdn,$(3))
 
-$(BUILD)/$(1)/global_place.stamp: $(BUILD)/$(1)/pdn.odb flow/stages/global_place.tcl flow/$(1)/setup.tcl $(LIBRARY) $(KIT) FORCE
+$(BUILD)/$(1)/global_place.stamp: $(BUILD)/$(1)/pdn.odb flow/stages/global_place.tcl $(wildcard flow/$(1)/place.tcl) flow/$(1)/setup.tcl $(LIBRARY) $(KIT) FORCE
 	$$(call stamp,$(dir $(3))*.sdc)
 $(BUILD)/$(1)/global_place.odb: $(BUILD)/$(1)/global_place.stamp
 	$$(call openroad,$(1),global_place,$(3))

@@ -180,7 +180,12 @@ four partition clock pins and the top's own registers. In a partition the clock 
 port corner with the root clock gate right behind it. At the top the three root gates (the
 chip synthesizer's, the issuer's and the drain merge's) are moved by the clock tree stage to the
 middle of the registers that they clock, so that each gated tree starts where its registers are
-instead of at the west pin. The SRAM clock pins are planned to be clocked about 0.3 ns ahead of
+instead of at the west pin. The inferred enable gates below them are moved the same way: synthesis
+places each beside its enable register, and the kit's single-strength gate (``sg13g2_slgcp_1``)
+then drove up to 0.12 pF of wire to the first buffer of its tree, 0.68 ns and 0.73 ns of slew.
+With all 250 gates at the middle of their registers the mean ``clk`` register latency after the
+tree fell from 5.378 ns to 4.106 ns at the slow corner, and the tree's hold buffers from 3,143
+to 1,660 (route-12 against route-11, placement estimate). The SRAM clock pins are planned to be clocked about 0.3 ns ahead of
 the capture registers, which helps the read path and the input hold of the macros (up to
 1.04 ns on ``B_DIN`` at the slow corner, 0.40 ns at the fast one). Each partition's clock pin is
 clocked ahead of the top's registers by the partition's own mean latency (2.22 ns at the slow

@@ -35,7 +35,12 @@ foreach clock [all_clocks] {
 log_step "ports buffered"
 
 # Place the rest
-global_placement -timing_driven -density $place_density
+# A level can add options of the placer in flow/LEVEL/place.tcl.
+set place_options {}
+if {[file exists flow/$::env(FLOW_LEVEL)/place.tcl]} {
+  source flow/$::env(FLOW_LEVEL)/place.tcl
+}
+global_placement -timing_driven {*}$place_options -density $place_density
 estimate_parasitics -placement
 report_stage global_place
 
