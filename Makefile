@@ -4,10 +4,12 @@ THREADS ?= 8
 BUILD ?= build
 
 # Thread counts of the layout stages
-# A stage repeats to the byte only at a fixed thread count, so each level's
-# stages run at the count that made the recorded databases, whatever THREADS
-# says: the partition at 8, the top's placement, tree and global route at 3
-# and its routing on at 12. THREADS serves the views and checks.
+# A stage repeats to the byte only at a fixed thread count (and in the same
+# process environment, whose size alone changed the partition's global
+# placement in route-12), so each level's stages run at the count that made
+# the recorded databases, whatever THREADS says: the partition at 8, the
+# top's placement, tree and global route at 3 and its routing on at 12.
+# THREADS serves the views and checks.
 PART_THREADS := 8
 TOP_PLACE_THREADS := 3
 TOP_ROUTE_THREADS := 12
@@ -164,7 +166,7 @@ $(BUILD)/$(1)/cts.stamp: $(BUILD)/$(1)/placed.odb flow/stages/cts.tcl flow/$(1)/
 $(BUILD)/$(1)/cts.odb: $(BUILD)/$(1)/cts.stamp
 	$$(call openroad,$(1),cts,$(2))
 
-$(BUILD)/$(1)/grt.stamp: $(BUILD)/$(1)/cts.odb flow/stages/global_route.tcl flow/$(1)/clock.tcl flow/$(1)/setup.tcl $(LIBRARY) $(KIT) FORCE
+$(BUILD)/$(1)/grt.stamp: $(BUILD)/$(1)/cts.odb flow/stages/global_route.tcl $(wildcard flow/$(1)/route.tcl) flow/$(1)/clock.tcl flow/$(1)/setup.tcl $(LIBRARY) $(KIT) FORCE
 	$$(call stamp,$(dir $(2))*.sdc)
 $(BUILD)/$(1)/grt.odb: $(BUILD)/$(1)/grt.stamp
 	$$(call openroad,$(1),global_route,$(2))

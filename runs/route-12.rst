@@ -1,0 +1,170 @@
+Enable gates at their registers, and a new top placement
+=========================================================
+
+Route-12 takes the top's clock tree from route-11 (``runs/route-11.rst``) with one change that
+route-11's experiments found: each inferred enable gate is moved to the middle of the
+registers that it clocks. It keeps route-11's partition (``make part-final`` at 8 threads,
+route-8's databases to the byte), whose tree and global-route databases were built again after
+the stage files changed and came out the same to the byte.
+
+It was run in two parts:
+
+- route-12a, by make (``make top-grt THREADS=12`` then ``make top-final THREADS=12`` from
+  commit ``5a921f5``), on route-11's placed top. Its detailed route repeated route-11's slow
+  convergence and was stopped in its sixth iteration.
+- route-12, on a new placement of the same floorplan and power grid. The placement, tree and
+  global-route stages were run outside make in an experiment folder, by the stage scripts of
+  commit ``5a921f5`` at 3 threads with ``-routability_driven`` added to the placer's command
+  (commit ``d32d765`` gives that option through ``flow/regen_top/place.tcl``). Their databases
+  were then taken into ``build/regen_top`` with the stamps that make writes for them, and
+  ``make top-final`` went on from the global-route database.
+
+Changes
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Change
+     - File
+     - Commit
+   * - The tree stage moves each of the top's 250 inferred enable gates (``sg13g2_slgcp_1``)
+       to the middle of its registers, as it already did for the three root gates.
+     - ``flow/stages/cts.tcl``, ``flow/regen_top/clock.tcl``
+     - ``5a921f5``
+   * - After its repair rounds, the global-route stage puts a delay cell
+       (``sg13g2_dlygate4sd3_1``) in front of each endpoint that still misses hold, where the
+       endpoint's setup slack is over 1 ns. On the early-view experiment of route-11 the rounds
+       left ``u_ctrl/irq`` at -0.140 ns in each round (RSZ-0064) with 7.07 ns of setup slack,
+       and the cell took it to +0.131 ns. Neither run of route-12 needed it.
+     - ``flow/stages/global_route.tcl``
+     - ``5a921f5``
+   * - The Makefile pins each level's thread counts: the partition at 8, the top up to global
+       route at 3, the top's routing on at 12.
+     - ``Makefile``
+     - ``d32d765``
+   * - The top's placer runs with ``-routability_driven``.
+     - ``flow/stages/global_place.tcl``, ``flow/regen_top/place.tcl``
+     - ``d32d765``
+
+Tree and global route
+---------------------
+
+Slow corner, placement estimate at the tree, global-route estimate after it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reading
+     - route-11
+     - route-12a (route-11's placement)
+     - route-12 (new placement)
+   * - detailed placement
+     - +0.769 ns, HPWL 3.64 m (6 threads)
+     - the same
+     - +1.235 ns, HPWL 3.49 m (3 threads)
+   * - mean ``clk`` register latency at the tree
+     - 5.378 ns
+     - 4.106 ns
+     - 4.068 ns
+   * - ``axi_clk`` balancing buffers
+     - 41
+     - 28
+     - 29
+   * - ``clk`` port registers, first to last, after the port-register step
+     - 0.246 ns
+     - 0.213 ns
+     - 0.345 ns
+   * - tree stage: hold buffers, setup, hold
+     - 3,143, +0.099 ns, +0.047 ns
+     - 1,660, +0.082 ns, +0.050 ns
+     - 3,570, +0.150 ns, +0.044 ns
+   * - first global route: setup, wire
+     - -0.589 ns, 6,042,708 um
+     - -1.029 ns, 6,089,061 um
+     - -0.228 ns, 5,886,050 um
+   * - Metal2, Metal3 use of their tracks
+     - 57.9%, 52.5%
+     - 57.9%, 52.4%
+     - 56.9%, 51.3%
+   * - global route after repair: setup, hold, slew misses
+     - +0.113 ns, +0.057 ns, 8
+     - +0.057 ns, +0.051 ns, 0
+     - +0.100 ns, +0.045 ns, 0
+
+Moving the enable gates takes 1.27 ns off the mean latency on both placements and leaves no
+slew miss at global route. On route-11's placement it also halved the tree's hold buffers, but
+on route-12's the tree stage found 3,460 hold misses before repair (worst -1.232 ns at a lane's
+scan input ``u_chipsynth/g_lane[3].u_lane.pairs_left[5]/SCD``) and added 3,570 buffers. The
+scan chains are stitched again on each placement, and why this placement's shift paths meet
+more clock skew was not traced.
+
+The routability mode of the placer found the estimated routing demand under its target (the
+weighted congestion of the top 0.5 to 5% of tiles 1.007, against 1.01) and inflated no cell, so
+route-12's shorter wire comes from the placement at 3 threads, not from the mode.
+
+Detailed route of route-12a
+---------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Iterations
+     - route-10
+     - route-11
+     - route-12a
+   * - 0 to 2
+     - 35,862, 11,803, 10,940
+     - 43,722, 15,436, 14,520
+     - 42,166, 15,491, 14,343
+   * - 3 to 5
+     - 499, 100, 24
+     - 2,811, 1,583, 758
+     - 2,991, 2,042, 1,649
+
+Route-12a followed route-11 and was worse from the fourth iteration, so it was stopped in its
+sixth (37 minutes in) rather than left for the four hours that route-11 took.
+
+Placement and the environment
+-----------------------------
+
+While the new placement was taken into the build folder, the partition's global placement was
+run again by make and came out different (``178f9f01`` against ``58e1f71b``), with the same
+script, inputs and 8 threads. Direct runs then showed the cause: the result depends on the size
+of the process environment. Three runs that differed only in an unused variable ``FOO`` of 1,
+8 and 17 characters gave ``58e1f71b``, ``58e1f71b`` and ``178f9f01``; ``make`` with and without
+``THREADS=8`` on its command line gave the two results too. The initial placement's
+conjugate-gradient residuals are the same in both, and the wire lengths differ from its second
+iteration. A stage therefore repeats to the byte only with the same thread count and the same
+environment; a checkout at another path is likely to change it too (not tested), so a run from
+a fresh clone is a new run of the flow, to be recorded on its own. The partition's databases were rebuilt from ``58e1f71b``
+by ``make part-place THREADS=8`` and are route-11's again.
+
+Detailed route of route-12
+--------------------------
+
+``make top-final`` from the global-route database, 12 threads. Markers after each iteration of
+the first routing:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Iterations
+     - route-10
+     - route-12
+   * - 0 to 2
+     - 35,862, 11,803, 10,940
+     - 38,339, 12,698, 11,896
+   * - 3 to 6
+     - 499, 100, 24, 10
+     - 1,031, 363, 169, 75
+   * - 7 to 13
+     - 10, 0 (converged in the ninth)
+     - 64, 64, 9, 9, 3, 3, 3
+   * - 14 to 32
+     -
+     - 3 to 2, then none after the 32nd
+
+The first routing converged after 32 iterations and 66 minutes, where route-11's had 2 markers
+left after 51 iterations and 4.1 hours. From the tenth iteration on, only the few tiles with
+markers were worked, at about a minute an iteration.
