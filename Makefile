@@ -166,7 +166,7 @@ $(BUILD)/$(1)/cts.stamp: $(BUILD)/$(1)/placed.odb flow/stages/cts.tcl flow/$(1)/
 $(BUILD)/$(1)/cts.odb: $(BUILD)/$(1)/cts.stamp
 	$$(call openroad,$(1),cts,$(2))
 
-$(BUILD)/$(1)/grt.stamp: $(BUILD)/$(1)/cts.odb flow/stages/global_route.tcl $(wildcard flow/$(1)/route.tcl) flow/$(1)/clock.tcl flow/$(1)/setup.tcl $(LIBRARY) $(KIT) FORCE
+$(BUILD)/$(1)/grt.stamp: $(BUILD)/$(1)/cts.odb flow/stages/global_route.tcl flow/$(1)/clock.tcl flow/$(1)/setup.tcl $(LIBRARY) $(KIT) FORCE
 	$$(call stamp,$(dir $(2))*.sdc)
 $(BUILD)/$(1)/grt.odb: $(BUILD)/$(1)/grt.stamp
 	$$(call openroad,$(1),global_route,$(2))

@@ -3,9 +3,6 @@ source flow/lib/flow.tcl
 set block_views final
 source flow/lib/place.tcl
 source flow/$::env(FLOW_LEVEL)/clock.tcl
-if {[file exists flow/$::env(FLOW_LEVEL)/route.tcl]} {
-  source flow/$::env(FLOW_LEVEL)/route.tcl
-}
 set ::clock_tree_built 1
 open_stage cts
 
@@ -153,11 +150,7 @@ if {[llength $hold_misses] > 0} {
 }
 
 # Repair antennas with diodes
-# The ratio margin is the level's, 10% unless it sets grt_antenna_margin. A
-# net that the detailed route takes over the limit costs another routing of
-# the design.
-if {![info exists grt_antenna_margin]} { set grt_antenna_margin 10 }
-repair_antennas [lindex $antenna_cell 0] -iterations 5 -ratio_margin $grt_antenna_margin
+repair_antennas [lindex $antenna_cell 0] -iterations 5 -ratio_margin 10
 check_placement -verbose
 check_antennas -report_file $build/grt_antennas.rpt
 
