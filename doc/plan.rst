@@ -185,7 +185,9 @@ places each beside its enable register, and the kit's single-strength gate (``sg
 then drove up to 0.12 pF of wire to the first buffer of its tree, 0.68 ns and 0.73 ns of slew.
 With all 250 gates at the middle of their registers the mean ``clk`` register latency after the
 tree fell from 5.378 ns to 4.106 ns at the slow corner, and the tree's hold buffers from 3,143
-to 1,660 (route-12 against route-11, placement estimate). The SRAM clock pins are planned to be clocked about 0.3 ns ahead of
+to 1,660 (route-12a against route-11 on the same placement, placement estimate). On route-12's
+own placement the mean was 4.068 ns, but the tree stage needed 3,570 hold buffers (the worst miss before repair on a lane's scan
+input), for a cause not yet traced. The SRAM clock pins are planned to be clocked about 0.3 ns ahead of
 the capture registers, which helps the read path and the input hold of the macros (up to
 1.04 ns on ``B_DIN`` at the slow corner, 0.40 ns at the fast one). Each partition's clock pin is
 clocked ahead of the top's registers by the partition's own mean latency (2.22 ns at the slow

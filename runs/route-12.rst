@@ -168,3 +168,25 @@ the first routing:
 The first routing converged after 32 iterations and 66 minutes, where route-11's had 2 markers
 left after 51 iterations and 4.1 hours. From the tenth iteration on, only the few tiles with
 markers were worked, at about a minute an iteration.
+
+The antenna check after it found 86 pin violations on 80 nets and put in 138 diodes (the
+global-route stage, at its 10% ratio margin, had left none: 301 nets, then 52 after its
+jumpers, 57 diodes, 0). The routing after the diodes read 3,848, 631, 476, 66 and 15 markers
+after its first five iterations, 4 from the tenth and 2 from the 19th, and was still at 2 in its
+43rd iteration, where one tile had kept one thread busy for over ten minutes; it was stopped
+there, 2 hours into the stage, without a marker report. So the top has a clean first routing
+but no routed database: the stage saves only after its antenna rounds.
+
+Putting the diodes in before the router starts was tried first: the global-route stage
+repaired the top's antennas with a 30% ratio margin instead of 10% (commit ``60220ce``). The
+stage found the same 301 nets, put in the same 57 diodes, and wrote a database identical to the
+byte to route-12's, so the nets that the detailed route takes over the limit are not near it in
+the global route, and the change was taken out again (commit ``23e60dc``).
+
+The detailed-route stage now routes the nets of the last markers again instead (commit
+``23e60dc``): where markers remain after a routing's iterations, it takes the wires off the
+signal nets that they touch and routes them again from their guides, up to three times, before
+its guard fails the stage, and each routing after new antenna diodes has 20 iterations before
+that step. The partition's routing converges well within both limits, so its routed database
+should not change; route-13 checks that and routes the top again from route-12's global-route
+database.

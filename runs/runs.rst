@@ -360,3 +360,80 @@ and DRC figures exist only from the stages that produce them.
      - 2 router markers
      -
      - :doc:`route-11`
+   * - route-12a
+     - ``5a921f5``, make
+     - ``regen_top``
+     - clock tree
+     - +0.082
+     - 0
+     - +0.050
+     - not run
+     - not run
+     -
+     - :doc:`route-12`
+   * - route-12a
+     - ``5a921f5``, make
+     - ``regen_top``
+     - global route, after repair
+     - +0.057
+     - 0
+     - +0.051
+     - 0
+     - not run
+     -
+     - :doc:`route-12`
+   * - route-12a
+     - ``5a921f5``, make
+     - ``regen_top``
+     - detailed route, stopped in the 6th iteration
+     -
+     -
+     -
+     -
+     - 1,649 router markers
+     -
+     - :doc:`route-12`
+   * - route-12
+     - ``5a921f5``, stage scripts at 3 threads
+     - ``regen_top``
+     - detailed placement
+     - +1.235
+     - 0
+     - not run
+     - not run
+     - not run
+     -
+     - :doc:`route-12`
+   * - route-12
+     - ``5a921f5``, stage scripts at 3 threads
+     - ``regen_top``
+     - clock tree
+     - +0.150
+     - 0
+     - +0.044
+     - not run
+     - not run
+     -
+     - :doc:`route-12`
+   * - route-12
+     - ``5a921f5``, stage scripts at 3 threads
+     - ``regen_top``
+     - global route, after repair
+     - +0.100
+     - 0
+     - +0.045
+     - 0
+     - not run
+     -
+     - :doc:`route-12`
+   * - route-12
+     - ``d32d765``, make
+     - ``regen_top``
+     - detailed route: first routing clean after 32 iterations; the routing after 138 antenna diodes stopped in its 43rd
+     -
+     -
+     -
+     -
+     - 2 router markers
+     -
+     - :doc:`route-12`

@@ -21,17 +21,26 @@ items: the RTL comparison missed 1,128 registers through each lane's `active[0]`
 118 `clk` port registers lay over 0.5 ns from their mean at the slow corner (the `win_strobe`
 capture at 1.124 ns). Route-11 (`runs/route-11.rst`) carries a fix for each: channel 0 is now a
 constant in the RTL, and the clock tree stage holds each clock's port registers within 0.12 ns
-of their mean, which took `clk`'s from 0.916 ns first to last to 0.246 ns on the placement
-estimate. Route-11's top reached the clock tree (+0.099 ns) and global route (+0.113 ns, no
-overflow), but its detailed route converged far more slowly than route-10's (2 markers after
-51 iterations and 4.1 hours) and had not finished when this was written, so neither fix has a
-routed or signed-off reading yet. Flat timing across the hierarchy, the IR budget and idle
-power passed on route-10's top. Tree experiments on route-11's placement found a large part
-of the top's 5.4 ns clock latency in the inferred enable gates, each driving a long wire to its
-own tree; moving them to their registers gives 4.1 ns and half the hold buffers, but leaves
-one hold miss at global route, so it is not in the flow yet. The partition's stage margins pass
-on route-11 on the data they were fitted to, and the layer RC (partition Metal2 +5.4%, top
-Metal5 -9.5%) fails. `signoff/pending` holds every open item with its figures.
+of their mean. Neither fix has a routed or signed-off reading yet, because no top layout has
+been routed since route-10:
+
+- Route-11's detailed route came within 2 markers after 51 iterations and 4.1 hours and did not
+  finish.
+- Route-12 (`runs/route-12.rst`) moves the 250 inferred enable gates to the middle of their
+  registers, which takes the mean `clk` register latency after the tree from 5.378 to about
+  4.1 ns (the aim is about 3 ns). On a new placement (3 threads, first global route 5.89 m
+  against 6.04 m) the top's first detailed routing converged to no marker in 32 iterations and
+  66 minutes, but the routing after its 138 antenna diodes stayed at 2 markers from its 19th
+  iteration on and was stopped.
+- The detailed-route stage now routes the nets of the last markers again (commit `23e60dc`);
+  route-13 is the first run with it and had not finished when this was written.
+
+Flat timing across the hierarchy, the IR budget and idle power passed on route-10's top. Route-12
+also found that a stage's result depends on the size of the process environment, not only on
+its inputs and thread count, so a run from a fresh clone is a new run (`flow_repeatability` in
+`signoff/pending`). The partition's stage margins pass on route-11 on the data they were fitted
+to, and the layer RC (partition Metal2 +5.4%, top Metal5 -9.5%) fails. `signoff/pending` holds
+every open item with its figures.
 
 ![regen_part after routing](runs/route-8-regen_part.png)
 
