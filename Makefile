@@ -3,13 +3,19 @@
 THREADS ?= 8
 BUILD ?= build
 
+# Tool environment
+# A stage's result depends on the size of its process environment as well as
+# on its inputs (route-12: an unused variable of 17 characters changed the
+# partition's global placement), so the flow's tool runs start in a fixed
+# one, whatever the calling shell holds. The checkout's path still reaches
+# the tools through the working folder.
+TOOL_ENV := env -i PATH=/usr/local/bin:/usr/bin:/bin HOME=/tmp LANG=C.UTF-8 PDK_ROOT=$(PDK_ROOT)
+
 # Thread counts of the layout stages
-# A stage repeats to the byte only at a fixed thread count (and in the same
-# process environment, whose size alone changed the partition's global
-# placement in route-12), so each level's stages run at the count that made
-# the recorded databases, whatever THREADS says: the partition at 8, the
-# top's placement, tree and global route at 3 and its routing on at 12.
-# THREADS serves the views and checks.
+# A stage repeats to the byte only at a fixed thread count, so each level's
+# stages run at the count that made the recorded databases, whatever THREADS
+# says: the partition at 8, the top's placement, tree and global route at 3
+# and its routing on at 12. THREADS serves the views and checks.
 PART_THREADS := 8
 TOP_PLACE_THREADS := 3
 TOP_ROUTE_THREADS := 12
@@ -50,8 +56,8 @@ endef
 # $(1) level, $(2) stage script, $(3) constraints, $(4) corner of a timing view
 define openroad
 	@echo "flow: $(1) $(2)$(4) started"
-	@FLOW_LEVEL=$(1) FLOW_BUILD=$(BUILD)/$(1) FLOW_BLOCKS=$(BUILD) FLOW_THREADS=$(call stage_threads,$(1),$(2)) FLOW_SDC=$(3) FLOW_CORNER=$(4) \
-	  /usr/bin/time -f "$(2)$(4) %e s %M kB" -o $(BUILD)/$(1)/$(2)$(4).time \
+	@/usr/bin/time -f "$(2)$(4) %e s %M kB" -o $(BUILD)/$(1)/$(2)$(4).time $(TOOL_ENV) \
+	  FLOW_LEVEL=$(1) FLOW_BUILD=$(BUILD)/$(1) FLOW_BLOCKS=$(BUILD) FLOW_THREADS=$(call stage_threads,$(1),$(2)) FLOW_SDC=$(3) FLOW_CORNER=$(4) \
 	  openroad -no_init -exit flow/stages/$(2).tcl 2>&1 | tee $(BUILD)/$(1)/$(2)$(4).log
 	@cat $(BUILD)/$(1)/$(2)$(4).time
 endef
@@ -59,8 +65,8 @@ endef
 define yosys
 	@echo "flow: $(1) synth started"
 	@rm -f $(BUILD)/$(1)/synth.v
-	@FLOW_LEVEL=$(1) FLOW_BUILD=$(BUILD)/$(1) FLOW_BLOCKS=$(BUILD) FLOW_RTL="$(2)" \
-	  /usr/bin/time -f "synth %e s %M kB" -o $(BUILD)/$(1)/synth.time \
+	@/usr/bin/time -f "synth %e s %M kB" -o $(BUILD)/$(1)/synth.time $(TOOL_ENV) \
+	  FLOW_LEVEL=$(1) FLOW_BUILD=$(BUILD)/$(1) FLOW_BLOCKS=$(BUILD) FLOW_RTL="$(2)" \
 	  yosys -c flow/stages/synth.tcl 2>&1 | tee $(BUILD)/$(1)/synth.log | { grep -E "^(ERROR|Chip area)" || true; }
 	@test -s $(BUILD)/$(1)/synth.v
 	@cat $(BUILD)/$(1)/synth.time
@@ -247,9 +253,9 @@ VIEWS_RUN ?=
 define view_run
 	@mkdir -p $(VIEWS)/$(1)/log
 	@echo "flow: $(1) views$(2) started"
-	@FLOW_LEVEL=$(1) FLOW_BUILD=$(BUILD)/$(1) FLOW_BLOCKS=$(BUILD) FLOW_VIEWS=$(VIEWS) FLOW_SIGNOFF=$(SIGNOFF_OUT) \
+	@/usr/bin/time -f "views$(2) %e s %M kB" -o $(VIEWS)/$(1)/log/views$(2).time $(TOOL_ENV) \
+	  FLOW_LEVEL=$(1) FLOW_BUILD=$(BUILD)/$(1) FLOW_BLOCKS=$(BUILD) FLOW_VIEWS=$(VIEWS) FLOW_SIGNOFF=$(SIGNOFF_OUT) \
 	  FLOW_THREADS=$(THREADS) FLOW_SDC=$(3) FLOW_CORNER=$(2) FLOW_RUN="$(VIEWS_RUN)" \
-	  /usr/bin/time -f "views$(2) %e s %M kB" -o $(VIEWS)/$(1)/log/views$(2).time \
 	  openroad -no_init -exit flow/stages/views.tcl 2>&1 | tee $(VIEWS)/$(1)/log/views$(2).log
 	@cat $(VIEWS)/$(1)/log/views$(2).time
 endef

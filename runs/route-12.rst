@@ -190,3 +190,8 @@ its guard fails the stage, and each routing after new antenna diodes has 20 iter
 that step. The partition's routing converges well within both limits, so its routed database
 should not change; route-13 checks that and routes the top again from route-12's global-route
 database.
+
+The Makefile now starts every tool run of the flow in a fixed environment (``env -i`` with
+``PATH``, ``HOME``, ``LANG`` and ``PDK_ROOT``). Two runs of the partition's global placement in
+it, from shells whose own environments differed by a 36-character variable, both gave
+``58e1f71b``. Every database of route-12 and before was made without it.
