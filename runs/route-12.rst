@@ -195,3 +195,18 @@ The Makefile now starts every tool run of the flow in a fixed environment (``env
 ``PATH``, ``HOME``, ``LANG`` and ``PDK_ROOT``). Two runs of the partition's global placement in
 it, from shells whose own environments differed by a 36-character variable, both gave
 ``58e1f71b``. Every database of route-12 and before was made without it.
+
+Route-13, started
+-----------------
+
+``make top-final THREADS=8`` from commit ``24952e9``'s parent ``23e60dc`` (the run was started
+before the fixed tool environment was committed). The partition's detailed-route stage ran again
+for the new stage file at 8 threads and wrote ``routed.odb`` identical to the byte to route-11's
+(``bb3b4846``). Its extraction was then redone because the database file was new, and the
+extraction's SPEF carries the date in its header, so its content stamp changed and the
+partition's ECO ran again (21 minutes); the ECO and final databases came out identical too
+(``b95b7a5a``, GDS ``914499be``), so the top's tree stage was kept. The dated SPEF header making
+a stage run again is a weakness of the stamps, not yet fixed. The top's global route gave
+route-12's database again, and its detailed route repeated route-12's first iterations marker
+for marker (38,339, 12,698, 11,896, 1,031). Its result is recorded in the next commit that
+follows this run.

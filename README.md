@@ -33,7 +33,8 @@ been routed since route-10:
   66 minutes, but the routing after its 138 antenna diodes stayed at 2 markers from its 19th
   iteration on and was stopped.
 - The detailed-route stage now routes the nets of the last markers again (commit `23e60dc`);
-  route-13 is the first run with it and had not finished when this was written.
+  route-13 is the first run with it; it had repeated route-12's first routing iteration for iteration
+  and was still routing when this was written.
 
 Flat timing across the hierarchy, the IR budget and idle power passed on route-10's top. Route-12
 also found that a stage's result depends on the size of the process environment, not only on
