@@ -199,7 +199,7 @@ it, from shells whose own environments differed by a 36-character variable, both
 Route-13, started
 -----------------
 
-``make top-final THREADS=8`` from commit ``24952e9``'s parent ``23e60dc`` (the run was started
+``make top-final THREADS=8`` from commit ``23e60dc`` (the run was started
 before the fixed tool environment was committed). The partition's detailed-route stage ran again
 for the new stage file at 8 threads and wrote ``routed.odb`` identical to the byte to route-11's
 (``bb3b4846``). Its extraction was then redone because the database file was new, and the
