@@ -210,3 +210,16 @@ a stage run again is a weakness of the stamps, not yet fixed. The top's global r
 route-12's database again, and its detailed route repeated route-12's first iterations marker
 for marker (38,339, 12,698, 11,896, 1,031). Its result is recorded in the next commit that
 follows this run.
+
+Route-13's first routing converged as route-12's did (no marker after its 32nd iteration). Its
+antenna check found the same 80 nets and put in the same 138 diodes, and the routing after them
+had 2 Metal2 spacing markers left after its 20 iterations, both between
+``clknet_0_clock_root_buffer_172_out`` (a root net of the tree, which carries the tree's
+non-default rule) and ``u_chipsynth/net21146``, at x 105.7 um, y 1,415 um near the west edge.
+The stage then took the wires off those two nets and routed them again: the first pass ended with
+4 markers on the same two nets, and the second was at 6 markers after its sixth iteration when
+this was written (10:00, about 2 hours into the stage). So routing the marker nets again from
+their guides has not cleared this pair so far. The next step is to find why the root net and
+the signal net meet at that spot (the non-default rule's spacing beside a cell pin is the first
+suspect) rather than to route them again. The stage was left running; its guard fails it if
+markers remain after the third pass.

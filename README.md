@@ -33,8 +33,10 @@ been routed since route-10:
   66 minutes, but the routing after its 138 antenna diodes stayed at 2 markers from its 19th
   iteration on and was stopped.
 - The detailed-route stage now routes the nets of the last markers again (commit `23e60dc`);
-  route-13 is the first run with it; it had repeated route-12's first routing iteration for iteration
-  and was still routing when this was written.
+  route-13 is the first run with it. It repeated route-12's first routing, and the same 2
+  markers were left after the diodes, between a root clock net and a signal net on Metal2 near
+  the west edge. Routing those two nets again gave 4 and then 6 markers, so the top is still not
+  routed; the cause at that spot is the next item.
 
 Flat timing across the hierarchy, the IR budget and idle power passed on route-10's top. Route-12
 also found that a stage's result depends on the size of the process environment, not only on
