@@ -32,3 +32,11 @@ set eco_upsize_slew_limit 0.8
 # At 400 um the first round added 290 cells and 1,469 nets to route again,
 # and the incremental global route stopped on congestion (GRT-0232).
 set eco_max_wire_length 1000
+
+# Take the changed nets' wires off before the incremental global route
+# This older order leaves those wires as blockages for the router (see the
+# stage). The partition's first round changes 330 nets, whose guides stay
+# within the stage's detour bound in either order, and a new partition
+# change would alter its timing views and so rerun the top from its clock
+# tree. The partition takes the router's own order at its next clean run.
+set eco_wires_off_first 1

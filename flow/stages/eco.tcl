@@ -13,6 +13,14 @@ open_stage routed
 set block [ord::get_db_block]
 source flow/$::env(FLOW_LEVEL)/eco.tcl
 
+# Allow a changed net's guides 300 um beyond twice its pins' half perimeter
+# After route-14's first top round, the changed nets' guides stayed within
+# 2 x span + 300 um when the router took the wires off itself, and 52 of them
+# broke it when the wires were taken off first (up to 6.9 mm for a span of
+# 420 um). Short nets carry a via stack and a cell or two of guide at each
+# pin, and clock nets a Steiner tree, hence the fixed part.
+if {![info exists eco_detour_allowance]} { set eco_detour_allowance 300 }
+
 # Summary of the timing and design rules on extracted parasitics
 proc report_extracted {name} {
   set file $::build/$name.rpt
@@ -106,6 +114,52 @@ proc upsize_slew_drivers {name} {
   log_step "[expr {[llength $drivers] / 2}] drivers of slow nets: $sized sized up, $buffered buffered"
 }
 
+# Check the changed nets after the incremental global route
+# Each must have lost its old wire, which no longer reaches its pins, and no
+# guide may run far round: a net fails when its guides are longer than twice
+# the half perimeter of its pins plus eco_detour_allowance, in um. The
+# guides of every changed net are listed in the round's report.
+proc check_changed_nets {names name} {
+  set file [open $::build/${name}_guides.rpt w]
+  puts $file "net guides_um pin_half_perimeter_um"
+  set kept {}
+  set detours {}
+  foreach net_name $names {
+    set net [$::block findNet $net_name]
+    if {[$net getWire] ne "NULL"} { lappend kept $net_name }
+    set length 0
+    foreach guide [$net getGuides] {
+      set box [$guide getBox]
+      incr length [expr {max([$box dx], [$box dy])}]
+    }
+    set xs {}
+    set ys {}
+    foreach term [concat [$net getITerms] [$net getBTerms]] {
+      set box [$term getBBox]
+      lappend xs [$box xCenter]
+      lappend ys [$box yCenter]
+    }
+    set span 0
+    if {[llength $xs] > 1} {
+      set xs [lsort -integer $xs]
+      set ys [lsort -integer $ys]
+      set span [expr {[lindex $xs end] - [lindex $xs 0] + [lindex $ys end] - [lindex $ys 0]}]
+    }
+    set length [expr {$length / 1000.0}]
+    set span [expr {$span / 1000.0}]
+    puts $file [format "%s %.1f %.1f" $net_name $length $span]
+    if {$length > 2 * $span + $::eco_detour_allowance} { lappend detours $net_name }
+  }
+  close $file
+  if {[llength $kept] > 0} {
+    error "flow: the global router left the old wires of [llength $kept] changed nets, such as [lindex $kept 0]"
+  }
+  if {[llength $detours] > 0} {
+    error "flow: [llength $detours] changed nets are routed round, such as [lindex $detours 0], see $::build/${name}_guides.rpt"
+  }
+  log_step "[llength $names] changed nets routed within twice their pins' span and $::eco_detour_allowance um"
+}
+
 for {set round 1} {$round <= $eco_rounds} {incr round} {
 
   # Read the extraction of the routed database or of the last round
@@ -150,17 +204,29 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
   detailed_placement
   check_placement -verbose
 
-  # Take the wires off every net whose pins changed or moved
+  # Route the changed nets again
+  # The incremental global router counted every routed wire as a blockage
+  # when it started, and it gives a wire's tracks back when it takes the wire
+  # off a net that it reroutes. A wire taken off before that stays a
+  # blockage: route-14's top took the wires off its 1,717 changed nets here,
+  # the router found their own old wires in the way at the west ports, and
+  # its overflow passes rerouted the clock roots without their rule and sent
+  # 145 nets more than 100 um round. A level may keep that order until its
+  # next clean run (eco_wires_off_first).
   set after [net_signatures]
-  set touched 0
+  set touched {}
   dict for {name pins} $after {
-    if {[dict exists $before $name] && [dict get $before $name] eq $pins} continue
-    set wire [[$block findNet $name] getWire]
-    if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
-    incr touched
+    if {![dict exists $before $name] || [dict get $before $name] ne $pins} { lappend touched $name }
   }
-  log_step "[expr {[llength [$block getInsts]] - $cells_before}] cells added, $touched nets to route again"
+  if {[info exists eco_wires_off_first] && $eco_wires_off_first} {
+    foreach name $touched {
+      set wire [[$block findNet $name] getWire]
+      if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+    }
+  }
+  log_step "[expr {[llength [$block getInsts]] - $cells_before}] cells added, [llength $touched] nets to route again"
   global_route -end_incremental -congestion_report_file $build/eco_congestion.rpt
+  check_changed_nets $touched eco_round$round
 
   # Route the changed nets and repair their antennas
   route_with_antennas eco
