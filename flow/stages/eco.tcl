@@ -13,13 +13,13 @@ open_stage routed
 set block [ord::get_db_block]
 source flow/$::env(FLOW_LEVEL)/eco.tcl
 
-# Allow a changed net's guides 300 um beyond twice its pins' half perimeter
-# After route-14's first top round, the changed nets' guides stayed within
-# 2 x span + 300 um when the router took the wires off itself, and 52 of them
-# broke it when the wires were taken off first (up to 6.9 mm for a span of
-# 420 um). Short nets carry a via stack and a cell or two of guide at each
-# pin, and clock nets a Steiner tree, hence the fixed part.
-if {![info exists eco_detour_allowance]} { set eco_detour_allowance 300 }
+# Allow a changed net's guides to reach 400 um beyond its pins' box
+# After route-14's first top round, the changed nets' guides reached at most
+# 151 um beyond their pins when the router took the wires off itself, and 21
+# nets reached over 400 um (up to 1,457 um) when the wires were taken off
+# first. In the partition, nets into the SRAM pins go round the macros, up
+# to 255 um beyond their pins in either order.
+if {![info exists eco_detour_allowance]} { set eco_detour_allowance 400 }
 
 # Summary of the timing and design rules on extracted parasitics
 proc report_extracted {name} {
@@ -116,22 +116,18 @@ proc upsize_slew_drivers {name} {
 
 # Check the changed nets after the incremental global route
 # Each must have lost its old wire, which no longer reaches its pins, and no
-# guide may run far round: a net fails when its guides are longer than twice
-# the half perimeter of its pins plus eco_detour_allowance, in um. The
-# guides of every changed net are listed in the round's report.
+# guide may run far round: a net fails when its guides reach more than
+# eco_detour_allowance um beyond the box of its pins. The round's report
+# lists every changed net with the length of its guides and that reach.
 proc check_changed_nets {names name} {
   set file [open $::build/${name}_guides.rpt w]
-  puts $file "net guides_um pin_half_perimeter_um"
+  puts $file "net guides_um reach_um"
   set kept {}
   set detours {}
   foreach net_name $names {
     set net [$::block findNet $net_name]
+    if {$net eq "NULL"} { error "flow: no net $net_name after the change" }
     if {[$net getWire] ne "NULL"} { lappend kept $net_name }
-    set length 0
-    foreach guide [$net getGuides] {
-      set box [$guide getBox]
-      incr length [expr {max([$box dx], [$box dy])}]
-    }
     set xs {}
     set ys {}
     foreach term [concat [$net getITerms] [$net getBTerms]] {
@@ -139,16 +135,18 @@ proc check_changed_nets {names name} {
       lappend xs [$box xCenter]
       lappend ys [$box yCenter]
     }
-    set span 0
-    if {[llength $xs] > 1} {
-      set xs [lsort -integer $xs]
-      set ys [lsort -integer $ys]
-      set span [expr {[lindex $xs end] - [lindex $xs 0] + [lindex $ys end] - [lindex $ys 0]}]
+    set length 0
+    set reach 0
+    foreach guide [$net getGuides] {
+      set box [$guide getBox]
+      incr length [expr {max([$box dx], [$box dy])}]
+      if {[llength $xs] == 0} continue
+      set reach [expr {max($reach, [tcl::mathfunc::min {*}$xs] - [$box xMin], [$box xMax] - [tcl::mathfunc::max {*}$xs],
+        [tcl::mathfunc::min {*}$ys] - [$box yMin], [$box yMax] - [tcl::mathfunc::max {*}$ys])}]
     }
-    set length [expr {$length / 1000.0}]
-    set span [expr {$span / 1000.0}]
-    puts $file [format "%s %.1f %.1f" $net_name $length $span]
-    if {$length > 2 * $span + $::eco_detour_allowance} { lappend detours $net_name }
+    set reach [expr {$reach / 1000.0}]
+    puts $file [format "%s %.1f %.1f" $net_name [expr {$length / 1000.0}] $reach]
+    if {$reach > $::eco_detour_allowance} { lappend detours $net_name }
   }
   close $file
   if {[llength $kept] > 0} {
@@ -157,7 +155,7 @@ proc check_changed_nets {names name} {
   if {[llength $detours] > 0} {
     error "flow: [llength $detours] changed nets are routed round, such as [lindex $detours 0], see $::build/${name}_guides.rpt"
   }
-  log_step "[llength $names] changed nets routed within twice their pins' span and $::eco_detour_allowance um"
+  log_step "[llength $names] changed nets routed within $::eco_detour_allowance um of their pins"
 }
 
 for {set round 1} {$round <= $eco_rounds} {incr round} {
