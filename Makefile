@@ -190,7 +190,17 @@ $(BUILD)/$(1)/eco.stamp: $(BUILD)/$(1)/routed.spef flow/stages/eco.tcl flow/$(1)
 $(BUILD)/$(1)/eco.odb: $(BUILD)/$(1)/eco.stamp
 	$$(call openroad,$(1),eco,$(2))
 
-$(BUILD)/$(1)/final.stamp: $(BUILD)/$(1)/eco.odb flow/stages/final.tcl flow/stages/stream.py flow/$(1)/setup.tcl $(LIBRARY) $(KIT) FORCE
+# A level with a sizing file sizes drivers on the extraction of the change's
+# database; the other levels' sizing stage copies that database.
+$(BUILD)/$(1)/eco.spef: $(BUILD)/$(1)/eco.odb flow/stages/extract.tcl
+	$$(call openroad,$(1),extract,$(2),_eco)
+
+$(BUILD)/$(1)/sized.stamp: $(if $(wildcard flow/$(1)/sizing.tcl),$(BUILD)/$(1)/eco.spef flow/$(1)/sizing.tcl,$(BUILD)/$(1)/eco.odb) flow/stages/sizing.tcl flow/stages/eco.tcl flow/$(1)/eco.tcl flow/$(1)/setup.tcl $(LIBRARY) $(KIT) FORCE
+	$$(call stamp,$(dir $(2))*.sdc)
+$(BUILD)/$(1)/sized.odb: $(BUILD)/$(1)/sized.stamp
+	$$(call openroad,$(1),sizing,$(2))
+
+$(BUILD)/$(1)/final.stamp: $(BUILD)/$(1)/sized.odb flow/stages/final.tcl flow/stages/stream.py flow/$(1)/setup.tcl $(LIBRARY) $(KIT) FORCE
 	$$(call stamp,$(dir $(2))*.sdc)
 $(BUILD)/$(1)/final.gds: $(BUILD)/$(1)/final.stamp
 	$$(call openroad,$(1),final,$(2))
@@ -201,16 +211,18 @@ PART_FINAL_VIEWS := $(PART)/regen_part.lef $(PART)/regen_part_slow.lib $(PART)/r
 $(eval $(call finish,regen_part,$(PART_SDC),))
 $(eval $(call finish,regen_top,$(TOP_SDC),$(PART_FINAL_VIEWS)))
 
-.PHONY: part-cts part-grt part-route part-eco part-final top-cts top-grt top-route top-eco top-final
+.PHONY: part-cts part-grt part-route part-eco part-sizing part-final top-cts top-grt top-route top-eco top-sizing top-final
 part-cts: $(PART)/cts.odb
 part-grt: $(PART)/grt.odb
 part-route: $(PART)/routed.odb
 part-eco: $(PART)/eco.odb
+part-sizing: $(PART)/sized.odb
 part-final: $(PART)/final.gds $(PART_FINAL_VIEWS) $(PART)/regen_part_typ.lib
 top-cts: $(TOP)/cts.odb
 top-grt: $(TOP)/grt.odb
 top-route: $(TOP)/routed.odb
 top-eco: $(TOP)/eco.odb
+top-sizing: $(TOP)/sized.odb
 top-final: $(TOP)/final.gds
 
 # Level and stage targets

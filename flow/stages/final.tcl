@@ -2,7 +2,7 @@
 source flow/lib/flow.tcl
 set block_views final
 set ::clock_tree_built 1
-open_stage eco
+open_stage sized
 
 # Fill the rows
 # Decap cells are left out, because they break Metal1 spacing beside some
