@@ -470,3 +470,25 @@ and DRC figures exist only from the stages that produce them.
      - 0 router markers after the round
      -
      - :doc:`route-14`
+   * - route-15
+     - ``f637db0``, make
+     - ``regen_top``
+     - ECO, after its first round: the router takes the changed nets' wires off; no detour over 400 um
+     - +0.203 (extracted)
+     - 0
+     - +0.031 (extracted)
+     -
+     - 0 router markers after the round
+     -
+     - :doc:`route-15`
+   * - route-15
+     - ``f637db0``, make
+     - ``regen_top``
+     - sign-off of the final database (ECO of two rounds, 2 hours at 12 threads): SIGNOFF FAIL on electrical (27 slew pins, 1 capacitance) and on the stale ``regen_top:rtl`` row; clocks open (port skew 0.506 ns)
+     - +0.040
+     - 0
+     - +0.058 (fast)
+     -
+     - 0
+     -
+     - :doc:`route-15`
