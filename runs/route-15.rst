@@ -245,3 +245,46 @@ will write no time from the next clean run on.
 
 The top's final stage then ran on the sizing stage's database (127 s), and the sign-off command
 ran on it again; its result is in the next section.
+
+Sign-off after the sizing stage
+-------------------------------
+
+The sign-off command ran on the final database of the sizing stage (13 jobs, 20:43 to 21:47):
+``SIGNOFF OPEN regen_top (not signed off): 28 passed; open: clocks, electrical, record``. Every
+failing item is on the pending list, and the top is not signed off.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Before the sizing stage
+     - After it
+   * - electrical, slow corner
+     - 27 slew pins over (worst 2.257 ns), 1 capacitance miss (355 fF)
+     - 1 slew pin over: ``u_ctrl/u_symbols.u_symbol_half1.u_macro/A_DIN[9]`` 0.602 ns against
+       its 0.595 ns limit; no capacitance miss (open, pending row ``regen_top:electrical``)
+   * - electrical, typical corner
+     - 8 slew pins over, 1 capacitance miss
+     - pass
+   * - clocks: port-register skew of ``clk``, slow corner
+     - 0.506 ns, 1 of 118 over 0.5 ns
+     - 0.507 ns, the same register (open, pending row ``regen_top:clocks``)
+   * - rtl
+     - fail on the stale pending row
+     - pass (the row is removed)
+   * - slack, routing, DRC, LVS, antenna, IR
+     - pass
+     - pass: setup +0.041 ns at the slow corner, hold +0.060 ns at the fast corner, no router
+       marker, no DRC violation, LVS clean, static drop 0.262%
+
+The SRAM pin's net, ``u_ctrl/net24108``, runs 665 um from its driver ``u_ctrl/place24108``
+(``sg13g2_buf_2``, y 1,287 um) to the pin (y 1,679 um), with a hold delay cell on it. On the
+nominal extraction that the sizing stage judges the pin is under its limit; sign-off times the
+slow corner with the rules' maximum RC, 12% above it.
+
+The project's own scripts after the sizing stage: ``scripts/flat_timing.sh regen_top build``
+passes in both modes at every corner (func slow setup +0.299 ns, hold +0.022 ns at fast);
+``scripts/idle_power.sh final`` passes (8.57%); ``scripts/ir_budget.py build/signoff``
+passes (0.342% and 0.345%); ``scripts/stage_margins.py regen_top`` fails at placement as before
+(0.224 ns above the sign-off +0.041 ns). The layer RC was judged on the first sign-off's
+extraction (above) and not again; the sizing stage changed 26 nets.

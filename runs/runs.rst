@@ -492,3 +492,14 @@ and DRC figures exist only from the stages that produce them.
      - 0
      -
      - :doc:`route-15`
+   * - route-15
+     - ``7f10c08``, make
+     - ``regen_top``
+     - sign-off after the sizing stage (5 drivers sized up, 26 nets routed again): SIGNOFF OPEN; open: one SRAM pin's slew (0.602 against 0.595 ns), port skew 0.507 ns, record
+     - +0.041
+     - 0
+     - +0.060 (fast)
+     -
+     - 0
+     -
+     - :doc:`route-15`

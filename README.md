@@ -15,22 +15,22 @@ on the layout of run route-11, which rebuilt the partition by make on an empty `
 its figures are those of route-8's rows in `runs/signoff.csv`. The block as a whole is **not
 signed off**: the top `regen_top` has no passing sign-off run.
 
-Route-15 (`runs/route-15.rst`, flow of commit `f637db0`, every stage by make) is the top's latest
-sign-off run, and its first routed top since route-10. Its verdict is `SIGNOFF FAIL regen_top`
-with these items left:
+Route-15 (`runs/route-15.rst`, every stage by make, flow of commit `7f10c08`) is the top's latest
+sign-off run, and its first routed top since route-10. Its verdict is `SIGNOFF OPEN regen_top
+(not signed off)`: every check passes except three items on the pending list.
 
-- electrical: 27 slew pins over at the slow corner (worst 2.257 ns against 1 ns) and one
-  capacitance miss (355 fF against 300 fF), on three nets that the ECO's last round made and no
-  extraction judged, and one SRAM data pin at 0.602 ns against 0.595 ns. The sizing stage of
-  commit `7f10c08` sizes drivers on the extraction of the ECO's database; in an experiment on
-  route-15's database it left no slew or capacitance miss, and it has no sign-off reading yet.
-- clocks (pending): one `clk` port register of 118 lies 0.506 ns after their mean against 0.5 ns
+- electrical: one SRAM data pin, `u_ctrl/u_symbols.u_symbol_half1.u_macro/A_DIN[9]`, reads
+  0.602 ns of slew against 0.595 ns at the slow corner (665 um from its `sg13g2_buf_2` driver).
+  The sign-off before the new sizing stage (commit `7f10c08`) read 27 pins over (worst 2.257 ns)
+  and a capacitance miss, all on nets that the ECO's last round made; the sizing stage sizes up
+  drivers on the extraction of the ECO's database and closed them.
+- clocks: one `clk` port register of 118 lies 0.507 ns after their mean against 0.5 ns
   (route-10: 1.124 ns, 66 over).
-- rtl: the comparison now passes (route-11's fix of channel 0); the check failed only on the
-  pending row that no longer held anything, which is removed.
-- record (pending): `runs/signoff.csv` takes a top row only from a passing run.
+- record: `runs/signoff.csv` takes a top row only from a passing run.
 
-Route-15 passes setup (+0.040 ns at the slow corner), hold (+0.058 ns at the fast corner),
+The RTL comparison now passes (route-11's fix of channel 0), and its stale pending row is gone.
+
+Route-15 passes setup (+0.041 ns at the slow corner), hold (+0.060 ns at the fast corner),
 routing, DRC, LVS, antenna, static IR, equivalence and the rest. It got there because the ECO
 no longer takes the wires off the changed nets itself (commit `cb715c8`): the incremental global
 router gives a wire's tracks back only when it takes the wire off, so route-14's ECO had routed
@@ -38,10 +38,11 @@ its changed nets round their own old wires (up to 6.2 mm) and read -2.651 ns aft
 round; route-15's first round read +0.203 ns, and a new check fails the stage on a changed net
 whose guides reach over 400 um beyond its pins.
 
-On route-15, flat timing across the hierarchy (func slow +0.298 ns, hold +0.022 ns at fast), the
+On route-15, flat timing across the hierarchy (func slow +0.299 ns, hold +0.022 ns at fast), the
 IR budget (0.342% and 0.345% over both levels) and idle power (8.57%) pass; the layer RC (top
 Metal2 C +6.9%, Metal4 +8.2%, Metal5 -12.2% against the values fitted on route-7) and the stage
-margins (placement reads 0.225 ns above sign-off) fail. The mean `clk` latency of the top's
+margins (placement reads 0.224 ns above sign-off) fail; the layer RC was read on the extraction
+before the sizing stage. The mean `clk` latency of the top's
 registers is still about 4 ns against the aim of about 3 ns (`top_clock_latency`).
 
 Route-12 found that a stage's result depends on the size of the process environment, not only on
@@ -62,7 +63,7 @@ spread over the east channel.
 
 | Target | Specification | Measured | Source |
 | --- | --- | --- | --- |
-| Core clock | 115.2 MHz (8.6805 ns), setup at 1.08 V, 125 C, 5% OCV, 0.26 ns uncertainty | `regen_part` setup slack +0.511 ns in its passing sign-off run; `regen_top` +0.040 ns in its sign-off run (the partitions timed by their Liberty views) | route-8 partition (repeated by route-11), route-15 top |
+| Core clock | 115.2 MHz (8.6805 ns), setup at 1.08 V, 125 C, 5% OCV, 0.26 ns uncertainty | `regen_part` setup slack +0.511 ns in its passing sign-off run; `regen_top` +0.041 ns in its sign-off run (the partitions timed by their Liberty views) | route-8 partition (repeated by route-11), route-15 top |
 | Sustained rate | at least 6 chip updates a cycle over 60 streams | 7.80 (122,880 updates in 15,757 cycles), `UPD_QUEUE_DEPTH` 4 | bench `workload`, commit `8a550f8` |
 | Write latency | at most 6 edges from the `upd_` pins | 5, for every update | formal proof, `make prove` |
 | Cells | about 15,000 a partition and 15,000 of the top's own | 10,995 in the partition (the sign-off count) and 40,067 at the top without buffers and ties, after synthesis | route-5, placement-2 |
@@ -70,13 +71,13 @@ spread over the east channel.
 | SRAMs | 20 | 20 | synthesis |
 | Partition floorplan | 1.4:1 at 52% starting utilization | 1.400:1 core, 52.0% planned, 56.16% routed | route-7, `scripts/check_floorplan.tcl` |
 | Channels between partitions | at most 40 um | 20.16 um | placement-2 |
-| Hold | slow and fast corners | `regen_part` +0.040 ns at the fast corner; `regen_top` +0.058 ns at the fast corner | route-8 partition, route-15 top |
-| Electrical | Liberty and SDC slew, capacitance and fanout limits | `regen_part` no miss (the run's first sign-off read 12 slew misses, closed by the ECO's driver sizing); `regen_top` **fails**: 27 slew pins over at the slow corner (worst 2.257 ns against 1 ns) and one capacitance miss (355 fF against 300 fF), on nets that the ECO's last round made; clock slew 113 ps against 150 ps | route-8 partition, route-15 top |
+| Hold | slow and fast corners | `regen_part` +0.040 ns at the fast corner; `regen_top` +0.060 ns at the fast corner | route-8 partition, route-15 top |
+| Electrical | Liberty and SDC slew, capacitance and fanout limits | `regen_part` no miss (the run's first sign-off read 12 slew misses, closed by the ECO's driver sizing); `regen_top` **fails** on one pin: SRAM data pin `A_DIN[9]` 0.602 ns against 0.595 ns at the slow corner (27 pins before the sizing stage); clock slew 113 ps against 150 ps | route-8 partition, route-15 top |
 | Static IR drop | 3% a rail (1.5% each level) | worst pin, typical corner: `regen_part` 0.080% (VDD) and 0.092% (VSS), `regen_top` 0.262% and 0.254%, sums 0.342% and 0.345% | route-8 partition, route-15 top, `scripts/ir_budget.py` |
 | Flat timing | every mode and corner | `regen_part` passes (setup +0.531 ns, hold +0.026 ns, route-8); across the hierarchy the top passes in both modes at every corner (setup +0.298 ns at slow, hold +0.022 ns at fast), nominal parasitics at every corner | route-8 partition, route-15 top, `scripts/flat_timing.sh` |
 | Idle power | at most 15% of full load | 8.57% on the final netlists with their parasitics | route-15 top and route-8 partition, `scripts/idle_power.sh final` |
 | Layer RC | within 5% of extraction, judged on the least-squares fit | values fitted on route-7 against route-8's routed partition: Metal2 capacitance +5.4% (missed by 0.4%), Metal3 -3.9%, Metal4 -0.2%, Metal5 +4.2%, R within 0.7%; route-15's routed top against its values fitted on route-7: Metal2 +6.9%, Metal3 +2.7%, Metal4 +8.2%, Metal5 -12.2% (three missed), R within 0.4% (route-10 read -1.3%, +2.5%, -1.1%, -9.5%); with the kit's values route-7 read up to +16.0% in the partition and +19.7% at the top | route-8, route-15, route-7, `scripts/layer_rc.sh` |
-| Stage margins | within 0.3 ns of sign-off, never above | `regen_part` passes on route-11 with margins fitted to route-7 and route-8 (0.224, 0.284 and 0.251 ns under +0.511 ns), which route-11 repeats, so not confirmed; `regen_top` fails on route-15 with the margins set from route-10: placement 0.225 ns above the sign-off +0.040 ns, tree 0.020 ns and global route 0.125 ns under | route-11 partition, route-15 top, `scripts/stage_margins.py` |
+| Stage margins | within 0.3 ns of sign-off, never above | `regen_part` passes on route-11 with margins fitted to route-7 and route-8 (0.224, 0.284 and 0.251 ns under +0.511 ns), which route-11 repeats, so not confirmed; `regen_top` fails on route-15 with the margins set from route-10: placement 0.224 ns above the sign-off +0.041 ns, tree 0.020 ns and global route 0.125 ns under | route-11 partition, route-15 top, `scripts/stage_margins.py` |
 | DRC, LVS | clean | `regen_part` clean; `regen_top` clean | route-8 partition, route-15 top |
 
 The figures come from the runs named in the last column, recorded in `runs/`. The top's route-5
