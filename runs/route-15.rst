@@ -286,5 +286,19 @@ The project's own scripts after the sizing stage: ``scripts/flat_timing.sh regen
 passes in both modes at every corner (func slow setup +0.299 ns, hold +0.022 ns at fast);
 ``scripts/idle_power.sh final`` passes (8.57%); ``scripts/ir_budget.py build/signoff``
 passes (0.342% and 0.345%); ``scripts/stage_margins.py regen_top`` fails at placement as before
-(0.224 ns above the sign-off +0.041 ns). The layer RC was judged on the first sign-off's
-extraction (above) and not again; the sizing stage changed 26 nets.
+(0.224 ns above the sign-off +0.041 ns). ``scripts/layer_rc.sh regen_top build`` fails with the
+same figures as on the first sign-off's extraction (Metal2 C +6.9%, Metal4 +8.2%, Metal5 -12.2%).
+
+Next
+----
+
+- The SRAM pin ``A_DIN[9]``: place its driver at the pin rows, or let the sizing stage hold SRAM
+  input pins to a share of their limit on the nominal extraction.
+- The ``clk`` port skew (0.507 ns against 0.5 ns, one register): a tighter aim in the tree
+  stage's port-register step.
+- At the next clean run: the stream script writes no time into the GDS, the partition takes the
+  router's own order in its ECO (an experiment in that order read -0.238 ns after its first round
+  against -0.193 ns in the old order, so the first round's drop in the partition is not a
+  detour), and the sizing stage's copy gets its own file time (make now redoes the copy on every
+  call, since the copy keeps the ECO database's time).
+- Then the release run from a fresh clone.

@@ -41,8 +41,7 @@ whose guides reach over 400 um beyond its pins.
 On route-15, flat timing across the hierarchy (func slow +0.299 ns, hold +0.022 ns at fast), the
 IR budget (0.342% and 0.345% over both levels) and idle power (8.57%) pass; the layer RC (top
 Metal2 C +6.9%, Metal4 +8.2%, Metal5 -12.2% against the values fitted on route-7) and the stage
-margins (placement reads 0.224 ns above sign-off) fail; the layer RC was read on the extraction
-before the sizing stage. The mean `clk` latency of the top's
+margins (placement reads 0.224 ns above sign-off) fail, read after the sizing stage. The mean `clk` latency of the top's
 registers is still about 4 ns against the aim of about 3 ns (`top_clock_latency`).
 
 Route-12 found that a stage's result depends on the size of the process environment, not only on
@@ -129,7 +128,7 @@ shows the own scripts failing on their bad inputs in `tests/cases/`. Results go 
 | `rtl/` | SystemVerilog, one module per file; wrappers for SRAMs, clock gates and reset synchronizers in `rtl/lib/` |
 | `tb/`, `model/`, `tests/` | testbench, reference model, generated test cases, own checks |
 | `constraints/` | SDC by level and mode |
-| `flow/` | flow library, generated kit set-up, per-level set-up, floorplan, grid, clock and ECO files |
+| `flow/` | flow library, generated kit set-up, per-level set-up, floorplan, grid, clock, ECO and sizing files |
 | `signoff/`, `designs/` | sign-off configurations, locked limits, open items |
 | `doc/` | specification, plan, review table, verification, integration notes |
 | `runs/` | run table, run records and layout pictures |
