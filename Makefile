@@ -165,7 +165,8 @@ $(eval $(call views,final,$(PART),final.gds))
 # The routed database is extracted in a session of its own, and the change
 # reads that extraction. final.odb, final.gds and final.spef are written by
 # one run of the final stage.
-# $(1) level, $(2) constraints, $(3) views of blocks
+# $(1) level, $(2) constraints, $(3) timing and physical views of blocks,
+# $(4) layouts of blocks, which only the final stage streams in
 define finish
 $(BUILD)/$(1)/cts.stamp: $(BUILD)/$(1)/placed.odb flow/stages/cts.tcl flow/$(1)/clock.tcl flow/$(1)/setup.tcl $(LIBRARY) $(KIT) $(3) FORCE
 	$$(call stamp,$(dir $(2))*.sdc)
@@ -200,16 +201,16 @@ $(BUILD)/$(1)/sized.stamp: $(if $(wildcard flow/$(1)/sizing.tcl),$(BUILD)/$(1)/e
 $(BUILD)/$(1)/sized.odb: $(BUILD)/$(1)/sized.stamp
 	$$(call openroad,$(1),sizing,$(2))
 
-$(BUILD)/$(1)/final.stamp: $(BUILD)/$(1)/sized.odb flow/stages/final.tcl flow/stages/stream.py flow/$(1)/setup.tcl $(LIBRARY) $(KIT) FORCE
+$(BUILD)/$(1)/final.stamp: $(BUILD)/$(1)/sized.odb flow/stages/final.tcl flow/stages/stream.py flow/$(1)/setup.tcl $(LIBRARY) $(KIT) $(4) FORCE
 	$$(call stamp,$(dir $(2))*.sdc)
 $(BUILD)/$(1)/final.gds: $(BUILD)/$(1)/final.stamp
 	$$(call openroad,$(1),final,$(2))
 $(BUILD)/$(1)/final.odb $(BUILD)/$(1)/final.spef: $(BUILD)/$(1)/final.gds
 endef
 
-PART_FINAL_VIEWS := $(PART)/regen_part.lef $(PART)/regen_part_slow.lib $(PART)/regen_part_fast.lib $(PART)/regen_part_slow.latency $(PART)/final.gds
-$(eval $(call finish,regen_part,$(PART_SDC),))
-$(eval $(call finish,regen_top,$(TOP_SDC),$(PART_FINAL_VIEWS)))
+PART_FINAL_VIEWS := $(PART)/regen_part.lef $(PART)/regen_part_slow.lib $(PART)/regen_part_fast.lib $(PART)/regen_part_slow.latency
+$(eval $(call finish,regen_part,$(PART_SDC),,))
+$(eval $(call finish,regen_top,$(TOP_SDC),$(PART_FINAL_VIEWS),$(PART)/final.gds))
 
 .PHONY: part-cts part-grt part-route part-eco part-sizing part-final top-cts top-grt top-route top-eco top-sizing top-final
 part-cts: $(PART)/cts.odb
@@ -330,13 +331,14 @@ check-cases:
 	tests/cases/ir_budget/run.sh
 	tests/cases/router_markers/run.sh
 
-# Sign-off runs of both levels
+# Sign-off runs of both levels, then the project's own checks
+# The own checks all run (-k) and the target fails if any of them fails.
 .PHONY: signoff all-final
 all-final: part-final top-final
 signoff: all-final
 	signoff run signoff/regen_part.toml --out $(SIGNOFF_OUT)/regen_part
 	signoff run signoff/regen_top.toml --out $(SIGNOFF_OUT)/regen_top
-	$(MAKE) flat-timing layer-rc stage-margins idle-power ir-budget
+	$(MAKE) -k flat-timing layer-rc stage-margins idle-power ir-budget ci-scan ci-xcheck ci-floorplan
 
 # Formal proof
 .PHONY: prove

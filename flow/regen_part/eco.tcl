@@ -35,8 +35,9 @@ set eco_max_wire_length 1000
 
 # Take the changed nets' wires off before the incremental global route
 # This older order leaves those wires as blockages for the router (see the
-# stage). The partition's first round changes 330 nets, whose guides stay
-# within the stage's detour bound in either order, and a new partition
-# change would alter its timing views and so rerun the top from its clock
-# tree. The partition takes the router's own order at its next clean run.
+# stage). The partition keeps it: its first round changes 330 nets, whose
+# guides stay within the stage's detour bound in either order; route-11's
+# partition, made in this order, signs off; and in route-15's experiment
+# the router's own order read -0.238 ns after the first round against
+# -0.193 ns in this one, so the order is not what limits the partition.
 set eco_wires_off_first 1

@@ -8,7 +8,9 @@
 # the drivers of the nets over the level's limit there (the ECO's own
 # procedure, which buffers only a driver that has no larger size), routes the
 # changed nets again and saves sized.odb. A level without a sizing file keeps
-# the ECO's database as it is.
+# the ECO's database as it is. Where the level asks for it, the stage also
+# holds the macros' input pins to a slew below their own limit, and takes out
+# a port buffer of the tree stage that leaves its register late.
 source flow/lib/flow.tcl
 source flow/lib/place.tcl
 
@@ -16,6 +18,8 @@ set level_file flow/$::env(FLOW_LEVEL)/sizing.tcl
 if {![file exists $level_file]} {
   file copy -force $build/eco.odb $build/sized.tmp.odb
   file rename -force $build/sized.tmp.odb $build/sized.odb
+  # The copy keeps the ECO database's time, which make would take as stale
+  file mtime $build/sized.odb [clock seconds]
   log_step "no sizing file for the level: sized.odb is the ECO's database"
   exit
 }
@@ -43,12 +47,124 @@ foreach name {report_extracted net_signatures upsize_slew_drivers check_changed_
 if {![info exists eco_detour_allowance]} { set eco_detour_allowance 400 }
 set eco_upsize_slew_limit $sizing_slew_limit
 
+# Read the tree stage's procedures for clock arrivals and port registers
+set stream [open flow/stages/cts.tcl]
+set text [read $stream]
+close $stream
+foreach name {timer_pin clock_arrival port_registers} {
+  if {![regexp "\nproc $name .*?\n\}\n" $text definition]} {
+    error "flow: no procedure $name in flow/stages/cts.tcl"
+  }
+  eval $definition
+}
+source flow/$::env(FLOW_LEVEL)/clock.tcl
+
+# The largest size of a driver's cell up to four times its own, or ""
+proc larger_master {driver} {
+  if {![regexp {^(sg13g2_\w+)_([0-9]+)$} [[$driver getMaster] getName] -> family size]} { return "" }
+  set best ""
+  foreach larger {2 4 8 16} {
+    if {$larger <= $size || $larger > 4 * $size} continue
+    set master [[ord::get_db] findMaster ${family}_$larger]
+    if {$master ne "NULL" && "${family}_$larger" ni $::dont_use_cells} { set best $master }
+  }
+  return $best
+}
+
+# Size up the drivers of macro input pins slower than a limit
+# The limit is a share of the pins' own, since sign-off times the slow
+# corner with the rules' maximum RC and this stage reads the nominal
+# extraction. As in the ECO's sizing, the inputs that the constraints hold
+# constant are set free, since sign-off also judges those nets.
+proc size_macro_input_drivers {limit} {
+  set file $::build/sizing_macro_slews.rpt
+  foreach port [get_ports -filter "direction == input"] {
+    if {[sta::pin_case_logic_value [sta::get_port_pin $port]] in {0 1}} { unset_case_analysis $port }
+  }
+  set_max_transition $limit [current_design]
+  report_check_types -max_slew -violators > $file
+  read_constraints
+  set stream [open $file]
+  set lines [split [read $stream] \n]
+  close $stream
+  set names {}
+  foreach inst [$::block getInsts] { dict set names [string map {\\ {}} [$inst getName]] $inst }
+  set drivers {}
+  set pins 0
+  foreach line $lines {
+    if {![regexp {^(\S+)/([^/\s]+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+ \(VIOLATED\)$} $line -> inst_name term_name]} continue
+    if {![dict exists $names $inst_name]} { error "flow: no instance $inst_name in $file" }
+    set inst [dict get $names $inst_name]
+    if {![[$inst getMaster] isBlock]} continue
+    incr pins
+    set driver [driver_of [[$inst findITerm $term_name] getNet]]
+    if {$driver ne ""} { dict set drivers [$driver getName] $driver }
+  }
+  set sized 0
+  set left {}
+  dict for {name driver} $drivers {
+    set master [larger_master $driver]
+    if {$master eq ""} {
+      lappend left $name
+      continue
+    }
+    log_step "macro input driver $name: [[$driver getMaster] getName] to [$master getName]"
+    $driver swapMaster $master
+    incr sized
+  }
+  log_step "$pins macro input pins over $limit ns: [llength [dict keys $drivers]] drivers, $sized sized up, [llength $left] with no larger size [lrange $left 0 4]"
+}
+
+# Take out the tree stage's port buffer in front of a late port register
+# The tree stage clocks each clock's port registers near their mean at
+# placement, with buffers named clock_port_* in front of early groups. After
+# routing, a register that such a buffer drives alone and that is clocked
+# more than the window after the mean is hung on the buffer's input net.
+# A register late for another reason, or early, is only reported.
+proc trim_port_registers {window} {
+  foreach clock $::port_register_clocks {
+    sta::worst_slack_cmd max
+    set arrivals {}
+    foreach inst [port_registers $clock] { dict set arrivals $inst [clock_arrival $inst CLK] }
+    set values [dict values $arrivals]
+    set mean [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+    set trimmed 0
+    set kept 0
+    dict for {inst arrival} $arrivals {
+      set offset [expr {($arrival - $mean) * 1e9}]
+      if {abs($offset) <= $window} continue
+      set net [[$inst findITerm CLK] getNet]
+      set buffer [driver_of $net]
+      set loads {}
+      foreach term [$net getITerms] {
+        if {![$term isOutputSignal]} { lappend loads $term }
+      }
+      if {$offset > 0 && $buffer ne "" && [string match clock_port_* [$buffer getName]] && [llength $loads] == 1} {
+        set input [[$buffer findITerm A] getNet]
+        log_step [format "%s: port register %s %.3f ns late on %s: %s taken out" $clock [$inst getName] $offset [$net getName] [$buffer getName]]
+        [lindex $loads 0] disconnect
+        odb::dbInst_destroy $buffer
+        odb::dbNet_destroy $net
+        [lindex $loads 0] connect $input
+        incr trimmed
+      } else {
+        log_step [format "%s: port register %s stays %.3f ns from the mean, on %s" $clock [$inst getName] $offset [$net getName]]
+        incr kept
+      }
+    }
+    log_step [format "%s: %d port registers at %.3f ns on average, %d port buffers taken out, %d registers left outside %.2f ns" \
+      $clock [llength $values] [expr {$mean * 1e9}] $trimmed $kept $window]
+  }
+}
+
 read_spef $build/eco.spef
 report_extracted sizing_before
 set before [net_signatures]
 set cells_before [llength [$block getInsts]]
 global_route -start_incremental
 upsize_slew_drivers sizing
+if {[info exists sizing_macro_slew_limit]} { size_macro_input_drivers $sizing_macro_slew_limit }
+if {[info exists sizing_port_window]} { trim_port_registers $sizing_port_window }
 detailed_placement
 check_placement -verbose
 set after [net_signatures]

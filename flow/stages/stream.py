@@ -93,7 +93,11 @@ empty = [cell.name for cell in result.each_cell() if cell.is_empty() and cell.na
 if empty:
     print("stream: cells without layout:", " ".join(sorted(empty)))
     sys.exit(1)
-result.write(output)
+# The stream carries no write dates, so that the same layout gives the same
+# file and a rerun of this stage does not make the levels above it run again.
+save_options = db.SaveLayoutOptions()
+save_options.gds2_write_timestamps = False
+result.write(output, save_options)
 print("stream: wrote", output)
 
 # Draw the routed layout with the kit's layer colours
