@@ -503,3 +503,25 @@ and DRC figures exist only from the stages that produce them.
      - 0
      -
      - :doc:`route-15`
+   * - route-16
+     - ``1883fab``, make
+     - ``regen_part``
+     - sign-off of route-11's partition with its dateless GDS: SIGNOFF PASS
+     - +0.511
+     - 0
+     - +0.040 (fast)
+     -
+     - 0
+     -
+     - :doc:`route-16`
+   * - route-16
+     - ``1883fab``, make
+     - ``regen_top``
+     - sign-off after the sizing stage's macro-pin and port-register steps (5 macro drivers sized up, 1 port buffer taken out, 58 nets routed again): SIGNOFF PASS
+     - +0.057
+     - 0
+     - +0.056 (fast)
+     -
+     - 0
+     -
+     - :doc:`route-16`

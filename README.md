@@ -9,60 +9,53 @@ with four placed copies of one hardened partition (`regen_part`) that hold the c
 
 ## Status
 
-The partition `regen_part` is **signed off**: the sign-off command gives `SIGNOFF PASS regen_part`
-on the layout of run route-11, which rebuilt the partition by make on an empty `build/` folder
-(flow of commit `682b14d`, 60 minutes at 8 threads) and repeated route-8's layout to the byte;
-its figures are those of route-8's rows in `runs/signoff.csv`. The block as a whole is **not
-signed off**: the top `regen_top` has no passing sign-off run.
+Both levels give **SIGNOFF PASS** in the working build of run route-16 (`runs/route-16.rst`,
+flow of commit `1883fab`): `SIGNOFF PASS regen_part` on route-11's partition layout (which
+repeats route-8 to the byte) and `SIGNOFF PASS regen_top` on route-16's top, the first passing
+sign-off of the top. The top's 20 sign-off figures are in `runs/signoff.csv` from that run.
 
-Route-15 (`runs/route-15.rst`, every stage by make, flow of commit `7f10c08`) is the top's latest
-sign-off run, and its first routed top since route-10. Its verdict is `SIGNOFF OPEN regen_top
-(not signed off)`: every check passes except three items on the pending list.
+The block is **not yet released**: route-16 reused the databases of earlier runs in its build
+folder (route-14's tree and routing, route-15's ECO, route-11's partition), each made by the
+committed flow files, and no `make signoff` from a clean checkout has given these results yet.
+The release run (a fresh clone, an empty `build/`, `make signoff` then `make views`) is the next
+step; until it passes, the figures below are route-16's.
 
-- electrical: one SRAM data pin, `u_ctrl/u_symbols.u_symbol_half1.u_macro/A_DIN[9]`, reads
-  0.602 ns of slew against 0.595 ns at the slow corner (665 um from its `sg13g2_buf_2` driver).
-  The sign-off before the new sizing stage (commit `7f10c08`) read 27 pins over (worst 2.257 ns)
-  and a capacitance miss, all on nets that the ECO's last round made; the sizing stage sizes up
-  drivers on the extraction of the ECO's database and closed them.
-- clocks: one `clk` port register of 118 lies 0.507 ns after their mean against 0.5 ns
-  (route-10: 1.124 ns, 66 over).
-- record: `runs/signoff.csv` takes a top row only from a passing run.
+What route-16 changed: the sizing stage now sizes up the drivers of macro input pins slower than
+0.5 ns on the nominal extraction, which closed route-15's SRAM pin `A_DIN[9]` (0.602 ns against
+0.595 ns; the worst SRAM pin now reads 0.522 ns), and takes out a tree-stage port buffer in
+front of a port register clocked over 0.2 ns after its clock's mean, which closed route-15's
+`clk` port skew (0.507 ns against 0.5 ns; now 0.361 ns).
 
-The RTL comparison now passes (route-11's fix of channel 0), and its stale pending row is gone.
+Own checks on route-16: flat timing across the hierarchy (func slow setup +0.313 ns, hold
++0.020 ns at fast), idle power (8.57%), the IR budget (0.342% and 0.345%), the scan shift
+simulation, the four-state reset check and the floorplan check pass. Two flow figures are open
+after three attempts each, listed in `signoff/pending`:
 
-Route-15 passes setup (+0.041 ns at the slow corner), hold (+0.060 ns at the fast corner),
-routing, DRC, LVS, antenna, static IR, equivalence and the rest. It got there because the ECO
-no longer takes the wires off the changed nets itself (commit `cb715c8`): the incremental global
-router gives a wire's tracks back only when it takes the wire off, so route-14's ECO had routed
-its changed nets round their own old wires (up to 6.2 mm) and read -2.651 ns after its first
-round; route-15's first round read +0.203 ns, and a new check fails the stage on a changed net
-whose guides reach over 400 um beyond its pins.
+- layer RC: the partition's Metal2 capacitance extracts +5.4% over the flow's value, and the
+  top's Metal2 +6.9%, Metal4 +8.2% and Metal5 -12.2% (limit 5%).
+- stage margins: the top's margins set from route-10 failed at placement on route-16 (0.208 ns
+  above sign-off); they are now set from route-16 and pass on it, which is the data they were
+  fitted to, so they are not confirmed.
 
-On route-15, flat timing across the hierarchy (func slow +0.299 ns, hold +0.022 ns at fast), the
-IR budget (0.342% and 0.345% over both levels) and idle power (8.57%) pass; the layer RC (top
-Metal2 C +6.9%, Metal4 +8.2%, Metal5 -12.2% against the values fitted on route-7) and the stage
-margins (placement reads 0.224 ns above sign-off) fail, read after the sizing stage. The mean `clk` latency of the top's
-registers is still about 4 ns against the aim of about 3 ns (`top_clock_latency`).
-
-Route-12 found that a stage's result depends on the size of the process environment, not only on
-its inputs and thread count, so a run from a fresh clone is a new run (`flow_repeatability` in
-`signoff/pending`). `signoff/pending` holds every open item with its figures.
+The mean `clk` arrival at the top's port registers is 3.896 ns at the slow corner against the
+aim of about 3 ns (`top_clock_latency`). `signoff/pending` holds every open item with its
+figures.
 
 ![regen_part after routing](runs/route-8-regen_part.png)
 
 The picture is the routed partition of run route-8: the four SRAMs in two facing pairs on the
 west, their channels, and the logic toward the port corner at the bottom right.
 
-![regen_top after routing](runs/route-15-regen_top.png)
+![regen_top after routing](runs/route-16-regen_top.png)
 
-The routed top of run route-15 with the partitions' layouts merged in: the four partitions, the
+The routed top of run route-16 with the partitions' layouts merged in: the four partitions, the
 spine between them with the symbol buffers on the west and the context and path tables on the
 east, each pair against the spine's edges, the top's logic in the channels between, and the `cnc_` pins
 spread over the east channel.
 
 | Target | Specification | Measured | Source |
 | --- | --- | --- | --- |
-| Core clock | 115.2 MHz (8.6805 ns), setup at 1.08 V, 125 C, 5% OCV, 0.26 ns uncertainty | `regen_part` setup slack +0.511 ns in its passing sign-off run; `regen_top` +0.041 ns in its sign-off run (the partitions timed by their Liberty views) | route-8 partition (repeated by route-11), route-15 top |
+| Core clock | 115.2 MHz (8.6805 ns), setup at 1.08 V, 125 C, 5% OCV, 0.26 ns uncertainty | `regen_part` setup slack +0.511 ns; `regen_top` +0.057 ns (the partitions timed by their Liberty views); both signed off | route-8 partition (repeated by route-11), route-16 top |
 | Sustained rate | at least 6 chip updates a cycle over 60 streams | 7.80 (122,880 updates in 15,757 cycles), `UPD_QUEUE_DEPTH` 4 | bench `workload`, commit `8a550f8` |
 | Write latency | at most 6 edges from the `upd_` pins | 5, for every update | formal proof, `make prove` |
 | Cells | about 15,000 a partition and 15,000 of the top's own | 10,995 in the partition (the sign-off count) and 40,067 at the top without buffers and ties, after synthesis | route-5, placement-2 |
@@ -70,18 +63,18 @@ spread over the east channel.
 | SRAMs | 20 | 20 | synthesis |
 | Partition floorplan | 1.4:1 at 52% starting utilization | 1.400:1 core, 52.0% planned, 56.16% routed | route-7, `scripts/check_floorplan.tcl` |
 | Channels between partitions | at most 40 um | 20.16 um | placement-2 |
-| Hold | slow and fast corners | `regen_part` +0.040 ns at the fast corner; `regen_top` +0.060 ns at the fast corner | route-8 partition, route-15 top |
-| Electrical | Liberty and SDC slew, capacitance and fanout limits | `regen_part` no miss (the run's first sign-off read 12 slew misses, closed by the ECO's driver sizing); `regen_top` **fails** on one pin: SRAM data pin `A_DIN[9]` 0.602 ns against 0.595 ns at the slow corner (27 pins before the sizing stage); clock slew 113 ps against 150 ps | route-8 partition, route-15 top |
-| Static IR drop | 3% a rail (1.5% each level) | worst pin, typical corner: `regen_part` 0.080% (VDD) and 0.092% (VSS), `regen_top` 0.262% and 0.254%, sums 0.342% and 0.345% | route-8 partition, route-15 top, `scripts/ir_budget.py` |
-| Flat timing | every mode and corner | `regen_part` passes (setup +0.531 ns, hold +0.026 ns, route-8); across the hierarchy the top passes in both modes at every corner (setup +0.298 ns at slow, hold +0.022 ns at fast), nominal parasitics at every corner | route-8 partition, route-15 top, `scripts/flat_timing.sh` |
-| Idle power | at most 15% of full load | 8.57% on the final netlists with their parasitics | route-15 top and route-8 partition, `scripts/idle_power.sh final` |
-| Layer RC | within 5% of extraction, judged on the least-squares fit | values fitted on route-7 against route-8's routed partition: Metal2 capacitance +5.4% (missed by 0.4%), Metal3 -3.9%, Metal4 -0.2%, Metal5 +4.2%, R within 0.7%; route-15's routed top against its values fitted on route-7: Metal2 +6.9%, Metal3 +2.7%, Metal4 +8.2%, Metal5 -12.2% (three missed), R within 0.4% (route-10 read -1.3%, +2.5%, -1.1%, -9.5%); with the kit's values route-7 read up to +16.0% in the partition and +19.7% at the top | route-8, route-15, route-7, `scripts/layer_rc.sh` |
-| Stage margins | within 0.3 ns of sign-off, never above | `regen_part` passes on route-11 with margins fitted to route-7 and route-8 (0.224, 0.284 and 0.251 ns under +0.511 ns), which route-11 repeats, so not confirmed; `regen_top` fails on route-15 with the margins set from route-10: placement 0.224 ns above the sign-off +0.041 ns, tree 0.020 ns and global route 0.125 ns under | route-11 partition, route-15 top, `scripts/stage_margins.py` |
-| DRC, LVS | clean | `regen_part` clean; `regen_top` clean | route-8 partition, route-15 top |
+| Hold | slow and fast corners | `regen_part` +0.040 ns at the fast corner; `regen_top` +0.056 ns at the fast corner | route-8 partition, route-16 top |
+| Electrical | Liberty and SDC slew, capacitance and fanout limits | no miss at either level: `regen_part` (the run's first sign-off read 12 slew misses, closed by the ECO's driver sizing); `regen_top` worst slew 0.522 ns against 0.595 ns at an SRAM data pin (route-15: 0.602 ns, closed by the sizing stage); clock slew 113 ps against 150 ps; `clk` port skew 0.361 ns against 0.5 ns | route-8 partition, route-16 top |
+| Static IR drop | 3% a rail (1.5% each level) | worst pin, typical corner: `regen_part` 0.080% (VDD) and 0.092% (VSS), `regen_top` 0.262% and 0.254%, sums 0.342% and 0.345% | route-8 partition, route-16 top, `scripts/ir_budget.py` |
+| Flat timing | every mode and corner | `regen_part` passes (setup +0.531 ns, hold +0.026 ns); across the hierarchy the top passes in both modes at every corner (setup +0.313 ns at slow, hold +0.020 ns at fast), nominal parasitics at every corner | route-8 partition, route-16 top, `scripts/flat_timing.sh` |
+| Idle power | at most 15% of full load | 8.57% on the final netlists with their parasitics | route-16 top and route-8 partition, `scripts/idle_power.sh final` |
+| Layer RC | within 5% of extraction, judged on the least-squares fit | **open**: values fitted on route-7 against route-8's routed partition: Metal2 capacitance +5.4% (missed by 0.4%), Metal3 -3.9%, Metal4 -0.2%, Metal5 +4.2%, R within 0.7% (route-11 repeats it); route-16's routed top against its values fitted on route-7: Metal2 +6.9%, Metal3 +2.7%, Metal4 +8.2%, Metal5 -12.2% (three missed), R within 0.4% (route-10 read -1.3%, +2.5%, -1.1%, -9.5%); with the kit's values route-7 read up to +16.0% in the partition and +19.7% at the top | route-8, route-16, route-7, `scripts/layer_rc.sh` |
+| Stage margins | within 0.3 ns of sign-off, never above | **open**: `regen_part` passes with margins fitted to route-7 and route-8 (0.224, 0.284 and 0.251 ns under +0.511 ns), not confirmed since route-11 repeats route-8; `regen_top` failed on route-16 with the margins set from route-10 (placement 0.208 ns above the +0.057 ns sign-off) and passes with margins set from route-16 (0.152, 0.147 and 0.152 ns under), not confirmed | route-11 partition, route-16 top, `scripts/stage_margins.py` |
+| DRC, LVS | clean | `regen_part` clean; `regen_top` clean | route-8 partition, route-16 top |
 
-The figures come from the runs named in the last column, recorded in `runs/`. The top's route-5
-figures come from its stage scripts run one after another outside make, with the flow of the
-commit named. The cell counts are above the first estimate, and the plan's sizes section gives
+The figures come from the runs named in the last column, recorded in `runs/`. Route-16's stages
+ran by make, in a build folder that held the earlier runs' databases (see the status above). The
+cell counts are above the first estimate, and the plan's sizes section gives
 the cause and the corrected figures.
 
 Open items, including the weaknesses found so far, are listed in `signoff/pending`.
