@@ -333,11 +333,15 @@ check-cases:
 
 # Sign-off runs of both levels, then the project's own checks
 # The own checks all run (-k) and the target fails if any of them fails.
-.PHONY: signoff all-final
+# The partition's run can go beside the top's stages (make -j2), and the
+# top's run reads its report for the partition's inside.
+.PHONY: signoff signoff-part signoff-top all-final
 all-final: part-final top-final
-signoff: all-final
+signoff-part: part-final
 	signoff run signoff/regen_part.toml --out $(SIGNOFF_OUT)/regen_part
+signoff-top: top-final signoff-part
 	signoff run signoff/regen_top.toml --out $(SIGNOFF_OUT)/regen_top
+signoff: signoff-part signoff-top
 	$(MAKE) -k flat-timing layer-rc stage-margins idle-power ir-budget ci-scan ci-xcheck ci-floorplan
 
 # Formal proof

@@ -97,23 +97,30 @@ direction, comes out of the slack of the paths between the clocks. In scan shift
 at one period, again edge-aligned.
 
 Each clock reaches its registers at a mean latency after its pin. The ``axi_clk`` tree is padded
-at its root to ``clk``'s mean latency, so both pins need the same advance. Clock the ``clk`` pin
+at its root toward ``clk``'s mean latency. Clock the ``clk`` pin
 ahead of the chip registers that talk to the block by this mean latency, so that the registers on
 both sides of the ports are clocked together. The port budgets count from the same mean arrival.
-The figures below cover the top's registers. Each partition's clock pin is advanced by the
-partition's mean latency, so its registers are clocked with the top's.
+Each partition's clock pin is advanced by the partition's mean latency, so its registers are
+clocked with the top's. The figures below cover the top's registers and come from the sign-off
+run of route-16 at each corner, on extracted parasitics. The mean arrival is the one that the
+port budgets count from.
 
-=================================================================  ======  ==========
-Figure                                                             Corner  Value (ns)
-=================================================================  ======  ==========
-``clk`` mean register latency after the pin                        slow    4.45, clock tree stage of route-7
-``clk`` register latency spread, latest less earliest              slow    not measured yet
-``axi_clk`` mean register latency after the pin                    slow    4.45, clock tree stage of route-7
-Port register skew, largest offset of a port register from mean    slow    not measured yet
-=================================================================  ======  ==========
+=======================================================  =====  =======  =====
+Figure (ns)                                              Slow   Typical  Fast
+=======================================================  =====  =======  =====
+``clk`` mean arrival at the port registers (118)         3.896  2.456    1.633
+``clk`` largest offset of a port register from the mean  0.361  0.208    0.120
+``axi_clk`` mean arrival at the port registers (108)     4.433  2.847    1.990
+``axi_clk`` largest offset of a port register            0.243  0.159    0.104
+=======================================================  =====  =======  =====
 
-The latencies are the clock tree stage's, on placement parasitics, since no sign-off run of the
-route-7 top has ended. The sign-off run gives the extracted figures.
+The ``clk`` port register furthest from its mean is the scan chain end before ``scan_out[7]``
+(late), and the ``axi_clk`` one is ``u_ctrl/request_address[5]`` (early). The sign-off holds
+these offsets to 0.5 ns for ``clk`` and 0.521 ns for ``axi_clk``. The latency spread over all
+registers is not reported by the sign-off run and is not given here. The ``axi_clk`` mean sits
+0.537 ns after ``clk``'s at the slow corner. The paths between the clocks carry that
+difference in their slack, which is positive at every corner in route-16, and the same advance
+on both pins keeps it so.
 
 Resets
 ------

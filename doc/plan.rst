@@ -196,8 +196,9 @@ together. ``axi_clk`` has a far smaller tree than ``clk``, so a chain of clock b
 root brings its mean register latency to ``clk``'s, which the paths between the two related
 clocks need.
 
-The top's registers are clocked 4.45 ns after the pin at the slow corner (route-7, 4.78 ns in
-route-5). The tree builder balances every branch to the deepest one, which is two gated trees
+The top's registers were clocked 4.45 ns after the pin at the slow corner in route-7 (4.78 ns in
+route-5). In the signed-off top of route-16 the mean arrival at the port registers is 3.896 ns
+for ``clk`` and 4.433 ns for ``axi_clk``, against the aim of about 3 ns. The tree builder balances every branch to the deepest one, which is two gated trees
 deep: the port's tree to the chip synthesizer's root gate (1.07 ns), then the gate's own tree
 of five levels to an inferred enable gate and that gate's tree of five more. Every other branch
 gets delay buffers to match it. A shallower tree needs fewer levels under the root gates, and is
@@ -221,11 +222,15 @@ built, the clock tree stage therefore groups the port registers of ``clk`` and `
 tree net. A group more than 0.12 ns after the mean is hung through a new ``sg13g2_buf_8`` on an
 earlier net of its own branch, never above its clock gate, and a group more than 0.12 ns
 before it gets buffers in front of it. The window is a quarter of the sign-off's 0.5 ns, to leave
-room for what routing and extraction add to the spread, which has not been measured on a
-routed top with the step.
+room for what routing and extraction add to the spread.
 On route-11's placement the 118 ``clk`` port registers went from 0.916 ns first to last to
 0.246 ns, and the 108 of ``axi_clk`` from 0.344 ns to 0.170 ns (slow corner, placement
-estimate).
+estimate). Routing then moved one of them a long way: the scan chain end before
+``scan_out[7]``, which the step had put behind a buffer of its own because it was early at
+placement, read 0.506 ns after the mean at sign-off in route-15. The sizing stage after the
+engineering change therefore takes out such a buffer when its register reads over 0.2 ns
+late on the nominal extraction. In route-16 the sign-off reads the ``clk`` port registers
+within 0.361 ns of their mean and the ``axi_clk`` ones within 0.243 ns (slow corner).
 
 Clock gating and idle power
 ---------------------------

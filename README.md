@@ -113,6 +113,14 @@ cannot change an output). `make part top` builds both levels through placement, 
 takes both on to GDS, `make signoff` runs the sign-off command on both levels and then the
 project's own scripts (`flat-timing`, `layer-rc`, `stage-margins`, `idle-power`, `ir-budget`),
 and `make views` writes the hand-off views of both levels (`make check-views` checks them).
+With `make -j2 signoff` the partition's sign-off runs beside the top's stages. The release
+command, from a fresh clone with an empty `build/`, is:
+
+```sh
+make -j2 signoff && make views && make check-views
+signoff run signoff/regen_part.toml --release --out build/release/regen_part
+signoff run signoff/regen_top.toml --release --out build/release/regen_top
+```
 `make scan-sim` shifts through every scan chain of both placed levels, and `make check-cases`
 shows the own scripts failing on their bad inputs in `tests/cases/`. Results go to `build/`.
 
