@@ -1,5 +1,5 @@
 The top signed off: the sizing stage holds the SRAM pins and one port register
-=============================================================================
+==============================================================================
 
 Route-16 is ``make part-final`` and ``make top-final`` from commit ``1883fab``, with the fixed
 tool environment and the thread counts that the Makefile pins (the partition at 8 threads, the
@@ -160,6 +160,24 @@ Own checks
 .. image:: route-16-regen_top.png
 
 The routed top of route-16 with the partitions merged in.
+
+Fresh clone check
+-----------------
+
+A fresh clone of commit ``38f3b2a`` in another folder, with an empty ``build/``, ran
+``make -j2 top-route`` beside the work above, to see which of route-16's databases a clean run
+repeats. The partition's synthesis, floorplan, scan, grid, global placement, detailed placement,
+tree, global route, detailed route, ECO and final stage gave route-16's databases to the byte
+(global placement ``58e1f71b``, global route ``8c009000``, routed ``bb3b4846``, ECO
+``b95b7a5a``, GDS ``a223580c``), and its timing views too, so a clean run repeats the signed-off
+partition. The top's synthesis and floorplan did too, but its scan stage did
+not (``11b7ff09`` against ``d433b224``), and so neither did anything after it: the top's
+placement reads +1.152 ns against route-16's +1.235 ns. Route-16's top scan, grid and placement
+databases were made on 23 and 24 December before commit ``24952e9`` fixed the tool environment,
+and the stamps, which hold only the inputs' content, kept them. The scan stage run once more in
+the fixed environment in a third folder gave ``11b7ff09`` again. A clean run therefore builds a
+new top from its scan stage on, and route-16's top figures are not those that the release run
+will read.
 
 What this run does not show
 ---------------------------

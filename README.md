@@ -17,8 +17,11 @@ sign-off of the top. The top's 20 sign-off figures are in `runs/signoff.csv` fro
 The block is **not yet released**: route-16 reused the databases of earlier runs in its build
 folder (route-14's tree and routing, route-15's ECO, route-11's partition), each made by the
 committed flow files, and no `make signoff` from a clean checkout has given these results yet.
-The release run (a fresh clone, an empty `build/`, `make signoff` then `make views`) is the next
-step; until it passes, the figures below are route-16's.
+A fresh clone repeats the signed-off partition to the byte, but it builds a new top from the
+top's scan stage on, because route-16's top placement was made before the flow's tool
+environment was fixed (`runs/route-16.rst`). The release run (a fresh clone, an empty `build/`,
+`make -j2 signoff` then `make views`) is the next step; until it passes, the figures below are
+route-16's.
 
 What route-16 changed: the sizing stage now sizes up the drivers of macro input pins slower than
 0.5 ns on the nominal extraction, which closed route-15's SRAM pin `A_DIN[9]` (0.602 ns against
