@@ -171,8 +171,27 @@ tree, global route, detailed route, ECO and final stage gave route-16's database
 (global placement ``58e1f71b``, global route ``8c009000``, routed ``bb3b4846``, ECO
 ``b95b7a5a``, GDS ``a223580c``), and its timing views too, so a clean run repeats the signed-off
 partition. The top's synthesis and floorplan did too, but its scan stage did
-not (``11b7ff09`` against ``d433b224``), and so neither did anything after it: the top's
-placement reads +1.152 ns against route-16's +1.235 ns. Route-16's top scan, grid and placement
+not (``11b7ff09`` against ``d433b224``), and so neither did anything after it.
+
+.. list-table:: The clean top against route-16's, worst setup and hold slack in ns, slow corner
+   :header-rows: 1
+
+   * - Stage
+     - Route-16 (top made before the fixed environment)
+     - Fresh clone
+   * - Placement, ideal clocks
+     - +1.235
+     - +1.152
+   * - Clock tree (676 s at 3 threads in the clone)
+     - +0.150, hold +0.044
+     - +0.064, hold +0.048
+   * - Global route, after repair (no overflow in either)
+     - +0.115, hold +0.055
+     - -0.031 (one endpoint, ``u_chipsynth/g_lane[2].u_lane.position[3]`` to
+       ``s1_negative1[3]``), hold +0.055
+
+The clean top's worst path at global route is of the same kind as route-16's worst path at
+sign-off (a lane's ``position`` register to ``s1_negative1``). Route-16's top scan, grid and placement
 databases were made on 23 and 24 December before commit ``24952e9`` fixed the tool environment,
 and the stamps, which hold only the inputs' content, kept them. The scan stage run once more in
 the fixed environment in a third folder gave ``11b7ff09`` again. A clean run therefore builds a
