@@ -333,8 +333,9 @@ check-cases:
 
 # Sign-off runs of both levels, then the project's own checks
 # The own checks all run (-k) and the target fails if any of them fails.
-# The partition's run can go beside the top's stages (make -j2), and the
-# top's run reads its report for the partition's inside.
+# The top's run reads the partition's report for the partition's inside.
+# .NOTPARALLEL keeps every target in order, so make -j2 runs them one after
+# another (runs/release-1.0.rst).
 .PHONY: signoff signoff-part signoff-top all-final
 all-final: part-final top-final
 signoff-part: part-final
