@@ -116,8 +116,10 @@ Figure (ns)                                              Slow   Typical  Fast
 
 The ``clk`` port register furthest from its mean is the scan chain end before ``scan_out[7]``
 (late), and the ``axi_clk`` one is ``u_ctrl/request_address[5]`` (early). The sign-off holds
-these offsets to 0.5 ns for ``clk`` and 0.521 ns for ``axi_clk``. The latency spread over all
-registers is not reported by the sign-off run and is not given here. The ``axi_clk`` mean sits
+these offsets to 0.5 ns for ``clk`` and 0.521 ns for ``axi_clk``. The sign-off run also reports
+the spread of clock arrival over all registers (its register skew, not judged against a limit):
+1.977 ns at the top's slow corner in route-16, where the chip synthesizer's gated trees are
+deepest, and 0.413 ns in the partition (release run, ``runs/release-1.0.rst``). The ``axi_clk`` mean sits
 0.537 ns after ``clk``'s at the slow corner. The paths between the clocks carry that
 difference in their slack, which is positive at every corner in route-16, and the same advance
 on both pins keeps it so.

@@ -190,8 +190,8 @@ own placement the mean was 4.068 ns, but the tree stage needed 3,570 hold buffer
 input), for a cause not yet traced. The SRAM clock pins are planned to be clocked about 0.3 ns ahead of
 the capture registers, which helps the read path and the input hold of the macros (up to
 1.04 ns on ``B_DIN`` at the slow corner, 0.40 ns at the fast one). Each partition's clock pin is
-clocked ahead of the top's registers by the partition's own mean latency (2.22 ns at the slow
-corner, route-7), so that the registers on both sides of the partition ports are clocked
+clocked ahead of the top's registers by the partition's own mean latency (2.12 ns at the slow
+corner in the signed-off partition of route-8, which the release run repeats), so that the registers on both sides of the partition ports are clocked
 together. ``axi_clk`` has a far smaller tree than ``clk``, so a chain of clock buffers at its
 root brings its mean register latency to ``clk``'s, which the paths between the two related
 clocks need.
@@ -363,10 +363,14 @@ reaches 0.225 um past their outline. Route-7 had rows 1.44 and 2.18 um above the
 and five NW.b1 markers. With the pairs in the middle of the spine (route-6), ``u_ctrl`` cells were placed beyond the
 path table as well as in its channel, their nets crossed the macro on TopMetal1, and the router
 never cleared the spot. Between the pairs are the lanes, the issuer and the crossbar queues.
-The placer keeps the four update queues beside the crossbar, 300 to 900 um from their
-partitions' port corners, and the drain merge near the centre. Their port registers stand at
-the pins, and at global route (route-7) the paths into the partitions' ``upd_`` pins have at
-least 5.5 ns of setup slack and the ``cnc_`` outputs 1.1 ns, so neither is held in place.
+The placer keeps the four update queues beside the crossbar, away from their partitions' port
+corners (the median of each queue's cells lies 558 to 1,279 um from its partition's
+``upd_valid`` pin, Manhattan distance, in the release run's clean top after the tree), and the
+drain merge near the centre. Their port registers stand at
+the pins, and after the clean top's clock tree in the release run (``runs/release-1.0.rst``,
+slow corner, placement estimate) the paths into the partitions' ``upd_`` pins have at least
+5.274 ns of setup slack (``u_part2/upd_valid``), the ``cnc_`` outputs 3.187 ns (``cnc_last``)
+and the path from ``cnc_ready`` into the drain merge 0.821 ns, so neither is held in place.
 The die is then about 3.1 by 2.8 mm. With the synthesized top the spine is 786.24 um high at a
 utilization of 55% of its own area, and the die is 2,948.16 by 2,910.60 um. The channel between
 the left and right partitions is 20.16 um, and the channels of the symbol buffers and the tables

@@ -525,3 +525,14 @@ and DRC figures exist only from the stages that produce them.
      - 0
      -
      - :doc:`route-16`
+   * - release-1.0
+     - ``d2107a6``, fresh clone, make
+     - ``regen_part``
+     - sign-off of the clean build, every database the same to the byte as route-16's: SIGNOFF PASS, and SIGNOFF PASS with ``--release``; views pass ``check_views.py``
+     - +0.511
+     - 0
+     - +0.040 (fast)
+     -
+     - 0
+     -
+     - :doc:`release-1.0`

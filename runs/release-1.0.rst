@@ -1,0 +1,320 @@
+Release 1.0 run: both levels from a fresh clone of commit ``d2107a6``
+=====================================================================
+
+The release run is the README's release command on a fresh clone of commit ``d2107a6`` with an
+empty ``build/`` folder, on a machine that had none of the earlier runs' databases:
+
+::
+
+  make -j2 signoff; make views; make check-views
+
+started at 03:09:15 UTC on 25 December 2026. Every stage ran by make at the thread counts that
+the Makefile pins (the partition at 8, the top's placement, tree and global route at 3, its
+routing on at 12).
+
+Result so far: ``SIGNOFF PASS regen_part`` from the clean build, and ``SIGNOFF PASS`` with
+``--release``; the partition's hand-off views pass their checks. The top was in its detailed route
+when this record was last written; its sign-off, the own checks across the hierarchy and the
+top's views are not yet run, so the release is not made and ``v1.0`` is not tagged.
+
+Two levels in one make
+----------------------
+
+The Makefile holds ``.NOTPARALLEL:``, so ``make -j2`` runs every target in order, and the top's
+stages would have waited for the partition's sign-off. At 03:21 a second ``make top-place`` was
+started in the same build folder while the first make was on the partition's detailed route,
+and a guard script stood ready to stop the first make (``SIGSTOP``, its running child left to
+finish) should it reach its first top stage before the second make ended. The second make ended
+at 03:34:55, while the first was still on the partition, so the guard had nothing to do, and the
+first make later found the top's placement stages up to date by their content stamps. The top's
+placement therefore ran beside the partition's routing, as the plan asks, by two makes and not
+by ``make -j2``. The Makefile's comment no longer says otherwise (commit ``410b51e``).
+
+Repeats of earlier runs
+-----------------------
+
+The partition repeats route-16's databases to the byte, as the fresh-clone check of route-16
+found: global placement ``58e1f71b``, global route ``8c009000``, routed ``bb3b4846``. The top's
+synthesis, floorplan and scan stage repeat that check's clean top (scan ``11b7ff09``), not
+route-16's top, whose placement was made before the fixed tool environment (``runs/route-16.rst``).
+The top's placement reads +1.152 ns with ideal clocks, as the check's did.
+
+The partition
+-------------
+
+``make -j2 signoff`` built the partition from synthesis to its final stage and timing views,
+then ran ``signoff run signoff/regen_part.toml --out build/signoff/regen_part`` (05:12 to 05:29):
+
+::
+
+  PASS  drc          3 of 3 items passed, 997 s
+  PASS  record       20 of 20 items passed, 0 s
+  SIGNOFF PASS regen_part: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+The ``record`` check compares the run's 20 main figures with route-8's rows of
+``runs/signoff.csv`` and passes: setup +0.511 ns (slow), hold +0.040 ns (fast), power 24.22 mW,
+cell area 211,365 um2, wire 720,769 um, 14,366 placed cells. The partition's ECO read the
+same rounds as route-8's (+0.346 ns with 14 slew misses, then -0.193 ns), the ECO database is
+``b95b7a5a`` and the GDS ``a223580c``, both as route-16's.
+
+``signoff run signoff/regen_part.toml --release --out build/release/regen_part`` (05:29 to
+05:36, beside the top's tree stage) gave ``SIGNOFF PASS regen_part: 30 passed; not applicable:
+frozen, rebuilt, levels, faults``. In its release form the DRC (419 s) leaves out the kit's extra
+rules and the density check, as the command's notes say for a release of over 10,000 cells.
+
+The partition's hand-off views were written by ``make build/views/regen_part/manifest.csv`` (a
+make of its own while the first was on the top's tree, on targets that the first make had
+finished with) and checked by ``scripts/check_views.py regen_part --views build/views --corners
+slow,fast``: every check passed (largest Liberty arc difference against the block's own timing:
++1.9 ps clock-to-output, within the 20 ps tolerance). The same make ran the partition's sizing
+copy again, whose database is the ECO's by content.
+
+Own checks of the partition on the release databases, run from the clone beside the top's
+stages (the ``make signoff`` own checks run them again at the end):
+
+- ``scripts/flat_timing.sh regen_part build``: passes in both modes at every corner; func slow
+  setup +0.531 ns, func fast hold +0.026 ns.
+- ``scripts/layer_rc.sh regen_part build``: fails, Metal2 capacitance +5.4% (the ``layer_rc``
+  row; the routing is route-8's).
+- ``scripts/stage_margins.py regen_part``: passes (the same stage figures as route-8's, so not a
+  confirmation).
+
+A test run of ``signoff run signoff/regen_part.toml --only drc -j 8`` beside the partition's
+sign-off took 955 s, against 997 s for the DRC in the full run: the command's ``-j`` does not
+shorten the DRC, which is the long part of a top's sign-off.
+
+The top
+-------
+
+The top's figures so far, slow corner, with the stage's own clocks (the same as the fresh-clone
+check of route-16, which stopped after global route):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Worst setup slack (ns)
+     - Worst hold slack (ns)
+     - Notes
+   * - Global placement
+     - +0.824
+     -
+     - ideal clocks
+   * - Placement
+     - +1.152
+     -
+     - ideal clocks; 61,263 cells, 7,584,856 um2 of cells and macros
+   * - Clock tree
+     - +0.064
+     - +0.048
+     - 2,985 tree buffers; ``clk`` registers at 4.083 ns, ``axi_clk`` at 4.066 ns after 29
+       root buffers (flow's estimate with its 5% derate); partition clock pins 2.026 to
+       2.112 ns ahead of their capture registers
+   * - Global route, before repair
+     - -0.590
+     - -0.173
+     -
+   * - Global route, after repair
+     - -0.031
+     - +0.055
+     - one endpoint; no overflow on any layer (Metal2 54.2%, Metal3 51.0%, Metal4 17.9%,
+       Metal5 10.3%, TopMetal1 1.1% of the resources)
+
+The global-route miss (-0.031 ns, one endpoint) is left to the ECO stage, which repairs setup
+on the extraction of the routed database; route-16's top read +0.115 ns here and +0.057 ns at
+sign-off.
+
+Port paths of the update queues and the drain merge, read on the top's tree database (slow
+corner, placement estimate, the partitions' final Liberty views) by an own OpenSTA session that
+is not part of the flow: the worst path into each partition's ``upd_`` pins has 5.605, 5.762,
+5.274 and 6.083 ns of setup slack (``upd_valid`` of ``u_part0`` to ``u_part3``), the worst
+``cnc_`` output 3.187 ns (``cnc_last``), and the path from ``cnc_ready`` into the drain merge
+0.821 ns (``u_issuer/cnc_data[3]``). The median of each update queue's cells lies 558 to 1,279 um
+(Manhattan) from its partition's ``upd_valid`` pin.
+
+Stage run times
+---------------
+
+This machine is about half as fast as the one that made route-11: the partition's global
+placement took 70 s here against 34 s there, its tree 62 s against 33 s, its global route 68 s
+against 39 s, and its detailed route 76 minutes against 37, the same routing to the byte (the
+router's fifth iteration on a few stubborn tiles ran on one thread for 38 minutes).
+
+.. list-table:: Stage run times of the release run (wall clock at the pinned thread counts)
+   :header-rows: 1
+
+   * - Level
+     - Stage
+     - Ended (UTC)
+     - Run time
+     - Peak memory
+   * - ``regen_part``
+     - synth
+     - 03:09
+     - 17 s
+     - 0.1 GB
+   * - ``regen_part``
+     - floorplan
+     - 03:09
+     - 1 s
+     - 0.1 GB
+   * - ``regen_part``
+     - scan
+     - 03:09
+     - 2 s
+     - 0.2 GB
+   * - ``regen_part``
+     - pdn
+     - 03:09
+     - 4 s
+     - 0.2 GB
+   * - ``regen_part``
+     - global_place
+     - 03:10
+     - 70 s
+     - 0.3 GB
+   * - ``regen_part``
+     - stitch
+     - 03:10
+     - 6 s
+     - 0.2 GB
+   * - ``regen_part``
+     - detail_place
+     - 03:11
+     - 21 s
+     - 0.3 GB
+   * - ``regen_part``
+     - cts
+     - 03:12
+     - 62 s
+     - 0.3 GB
+   * - ``regen_part``
+     - global_route
+     - 03:13
+     - 68 s
+     - 0.5 GB
+   * - ``regen_part``
+     - abstract_lef
+     - 03:21
+     - 1 s
+     - 0.1 GB
+   * - ``regen_part``
+     - abstract_early_sdc
+     - 03:21
+     - 1 s
+     - 0.1 GB
+   * - ``regen_part``
+     - abstract_early_slow
+     - 03:21
+     - 3 s
+     - 0.2 GB
+   * - ``regen_part``
+     - abstract_early_fast
+     - 03:21
+     - 3 s
+     - 0.2 GB
+   * - ``regen_top``
+     - synth
+     - 03:22
+     - 86 s
+     - 0.3 GB
+   * - ``regen_top``
+     - floorplan
+     - 03:22
+     - 7 s
+     - 0.2 GB
+   * - ``regen_top``
+     - scan
+     - 03:23
+     - 11 s
+     - 0.4 GB
+   * - ``regen_top``
+     - pdn
+     - 03:23
+     - 11 s
+     - 0.3 GB
+   * - ``regen_top``
+     - global_place
+     - 03:32
+     - 553 s
+     - 1.2 GB
+   * - ``regen_top``
+     - stitch
+     - 03:32
+     - 22 s
+     - 0.5 GB
+   * - ``regen_top``
+     - detail_place
+     - 03:34
+     - 109 s
+     - 0.6 GB
+   * - ``regen_top``
+     - report
+     - 03:34
+     - 19 s
+     - 0.5 GB
+   * - ``regen_part``
+     - detail_route
+     - 04:29
+     - 76 min
+     - 3.6 GB
+   * - ``regen_part``
+     - extract_routed
+     - 04:29
+     - 8 s
+     - 0.2 GB
+   * - ``regen_part``
+     - eco
+     - 05:10
+     - 41 min
+     - 2.9 GB
+   * - ``regen_part``
+     - final
+     - 05:11
+     - 54 s
+     - 0.5 GB
+   * - ``regen_part``
+     - abstract_final_sdc
+     - 05:11
+     - 8 s
+     - 0.2 GB
+   * - ``regen_part``
+     - abstract_final_slow
+     - 05:11
+     - 10 s
+     - 0.2 GB
+   * - ``regen_part``
+     - abstract_final_fast
+     - 05:11
+     - 8 s
+     - 0.2 GB
+   * - ``regen_part``
+     - abstract_final_typ
+     - 05:12
+     - 8 s
+     - 0.2 GB
+   * - ``regen_part``
+     - sizing
+     - 05:36
+     - 0 s
+     - 0.1 GB
+   * - ``regen_top``
+     - cts
+     - 05:52
+     - 23 min
+     - 1.2 GB
+   * - ``regen_top``
+     - global_route
+     - 05:59
+     - 442 s
+     - 1.7 GB
+
+What this run does not show
+---------------------------
+
+- The top's routing, ECO, sizing, final stage and sign-off, the own checks across the hierarchy
+  (flat timing of the top, idle power, IR budget, the top's layer RC and stage margins), the
+  top's views and ``signoff run ... --release`` of the top: not run to their end when this record
+  was written.
+- The port-path figures and queue distances come from an own session on the tree database with
+  the placement estimate, not from the sign-off's extraction.

@@ -7,21 +7,70 @@ each path's delay and complex tap, and it streams the per-chip sums to the cance
 a top level (`regen_top`) holding the control unit, the chip synthesizer and the path issuer,
 with four placed copies of one hardened partition (`regen_part`) that hold the chip buffer.
 
+<img src="runs/route-16-regen_top.png" alt="regen_top after routing" width="480">
+
+The routed top of run route-16 with the partitions' layouts merged in: the four partitions, the
+spine between them with the symbol buffers on the west and the context and path tables on the
+east, each pair against the spine's edges, the top's logic in the channels between, and the
+`cnc_` pins spread over the east channel. The routed partition alone is in
+`runs/route-8-regen_part.png`.
+
+## Targets and results
+
+| Target | Specification | Measured | Source |
+| --- | --- | --- | --- |
+| Core clock | 115.2 MHz (8.6805 ns), setup at 1.08 V, 125 C, 5% OCV, 0.26 ns uncertainty | `regen_part` setup slack +0.511 ns; `regen_top` +0.057 ns (the partitions timed by their Liberty views); both signed off | release-1.0 partition (route-8's databases to the byte), route-16 top |
+| Sustained rate | at least 6 chip updates a cycle over 60 streams | 7.80 (122,880 updates in 15,757 cycles), `UPD_QUEUE_DEPTH` 4 | bench `workload`, commit `8a550f8` |
+| Write latency | at most 6 edges from the `upd_` pins | 5, for every update | formal proof, `make prove` |
+| Cells | about 15,000 a partition and 15,000 of the top's own | 10,995 in the partition (the sign-off count) and 40,067 at the top without buffers and ties, after synthesis | route-5, placement-2 |
+| Placed cells | about 75,000 | about 118,700 before the top's clock tree (4 x 14,366 and 61,263) | release-1.0 |
+| SRAMs | 20 | 20 | synthesis |
+| Partition floorplan | 1.4:1 at 52% starting utilization | 1.400:1 core, 52.0% planned, 56.16% routed | route-7, `scripts/check_floorplan.tcl` |
+| Channels between partitions | at most 40 um | 20.16 um | placement-2 |
+| Hold | slow and fast corners | `regen_part` +0.040 ns at the fast corner; `regen_top` +0.056 ns at the fast corner | release-1.0 partition, route-16 top |
+| Electrical | Liberty and SDC slew, capacitance and fanout limits | no miss at either level: `regen_part` (route-8's first sign-off read 12 slew misses, closed by the ECO's driver sizing); `regen_top` worst slew 0.522 ns against 0.595 ns at an SRAM data pin (route-15: 0.602 ns, closed by the sizing stage); clock slew 113 ps against 150 ps; `clk` port skew 0.361 ns against 0.5 ns | release-1.0 partition, route-16 top |
+| Static IR drop | 3% a rail (1.5% each level) | worst pin, typical corner: `regen_part` 0.080% (VDD) and 0.092% (VSS), `regen_top` 0.262% and 0.254%, sums 0.342% and 0.345% | release-1.0 partition, route-16 top, `scripts/ir_budget.py` |
+| Flat timing | every mode and corner | `regen_part` passes (setup +0.531 ns, hold +0.026 ns); across the hierarchy the top passes in both modes at every corner (setup +0.313 ns at slow, hold +0.020 ns at fast), nominal parasitics at every corner | release-1.0 partition, route-16 top, `scripts/flat_timing.sh` |
+| Idle power | at most 15% of full load | 8.57% on the final netlists with their parasitics | route-16 top and route-8 partition, `scripts/idle_power.sh final` |
+| Layer RC | within 5% of extraction, judged on the least-squares fit | **open**: values fitted on route-7 against route-8's routed partition: Metal2 capacitance +5.4% (missed by 0.4%), Metal3 -3.9%, Metal4 -0.2%, Metal5 +4.2%, R within 0.7% (route-11 and the release run repeat it); route-16's routed top against its values fitted on route-7: Metal2 +6.9%, Metal3 +2.7%, Metal4 +8.2%, Metal5 -12.2% (three missed), R within 0.4% (route-10 read -1.3%, +2.5%, -1.1%, -9.5%); with the kit's values route-7 read up to +16.0% in the partition and +19.7% at the top | route-8, route-16, route-7, `scripts/layer_rc.sh` |
+| Stage margins | within 0.3 ns of sign-off, never above | **open**: `regen_part` passes with margins fitted to route-7 and route-8 (0.224, 0.284 and 0.251 ns under +0.511 ns), not confirmed since route-11 repeats route-8; `regen_top` failed on route-16 with the margins set from route-10 (placement 0.208 ns above the +0.057 ns sign-off) and passes with margins set from route-16 (0.152, 0.147 and 0.152 ns under), not confirmed | route-11 partition, route-16 top, `scripts/stage_margins.py` |
+| DRC, LVS | clean | `regen_part` clean; `regen_top` clean | release-1.0 partition, route-16 top |
+
+The figures come from the runs named in the last column, recorded in `runs/`. Route-16's top
+reused earlier runs' databases, its placement made outside make (see the status above). The
+cell counts are above the first estimate, and the plan's sizes section gives
+the cause and the corrected figures.
+
+Open items, including the weaknesses found so far, are listed in `signoff/pending`.
+
 ## Status
 
-Both levels give **SIGNOFF PASS** in the working build of run route-16 (`runs/route-16.rst`,
-flow of commit `1883fab`): `SIGNOFF PASS regen_part` on route-11's partition layout (which
-repeats route-8 to the byte) and `SIGNOFF PASS regen_top` on route-16's top, the first passing
-sign-off of the top. The top's 20 sign-off figures are in `runs/signoff.csv` from that run.
+The block is **not released**. The release run, a fresh clone of commit `d2107a6` with an empty
+`build/` (`make -j2 signoff`, then `make views`), started on 25 December 2026 and had not
+finished when this was written (`runs/release-1.0.rst`):
 
-The block is **not yet released**: route-16 reused the databases of earlier runs in its build
-folder (route-14's tree and routing, route-15's ECO, route-11's partition), each made by the
-committed flow files, and no `make signoff` from a clean checkout has given these results yet.
-A fresh clone repeats the signed-off partition to the byte, but it builds a new top from the
-top's scan stage on, because route-16's top placement was made before the flow's tool
-environment was fixed (`runs/route-16.rst`). The release run (a fresh clone, an empty `build/`,
-`make -j2 signoff` then `make views`) is the next step; until it passes, the figures below are
-route-16's.
+- `regen_part`: **SIGNOFF PASS** from the clean build, with every database the same to the byte as
+  the signed-off partition of route-16, and `signoff run --release` passes as well. Its hand-off
+  views pass `make check-views`; its flat timing and stage margins pass, its layer RC misses
+  (Metal2 capacitance +5.4%).
+- `regen_top`: the clean build repeats the fresh-clone check of route-16 through global route
+  (placement +1.152 ns with ideal clocks, tree +0.064 ns and hold +0.048 ns, global route
+  -0.031 ns on one endpoint with no overflow); its detailed route, ECO, sizing, final stage and
+  sign-off had not run to their end.
+
+On this machine the partition's stages take about twice as long as in route-11 (its detailed
+route 76 minutes against 37, to the same routing), and `make -j2 signoff` runs the two levels one
+after the other (`.NOTPARALLEL`), so the clean run of both levels takes longer than the six
+hours that the plan allows; `release_run` in `signoff/pending` gives the figures. The `v1.0`
+tag waits for the top's sign-off in this run.
+
+Until then the top's figures below are those of route-16 (`runs/route-16.rst`, flow of commit
+`1883fab`), where both levels gave **SIGNOFF PASS**: a build folder that reused the databases of
+earlier runs (route-12's top placement, made by the stage scripts outside make, route-14's
+tree and routing, route-15's ECO), each stage after the placement made by make from the
+committed flow files. A clean run builds a different top from its scan stage on, because
+route-16's top placement predates the flow's fixed tool environment. The top's 20 sign-off
+figures in `runs/signoff.csv` are route-16's.
 
 What route-16 changed: the sizing stage now sizes up the drivers of macro input pins slower than
 0.5 ns on the nominal extraction, which closed route-15's SRAM pin `A_DIN[9]` (0.602 ns against
@@ -34,53 +83,17 @@ Own checks on route-16: flat timing across the hierarchy (func slow setup +0.313
 simulation, the four-state reset check and the floorplan check pass. Two flow figures are open
 after three attempts each, listed in `signoff/pending`:
 
-- layer RC: the partition's Metal2 capacitance extracts +5.4% over the flow's value, and the
-  top's Metal2 +6.9%, Metal4 +8.2% and Metal5 -12.2% (limit 5%).
+- layer RC: the partition's Metal2 capacitance extracts +5.4% over the flow's value (route-8,
+  and again in the release run), and the top's Metal2 +6.9%, Metal4 +8.2% and Metal5 -12.2%
+  (route-16; limit 5%).
 - stage margins: the top's margins set from route-10 failed at placement on route-16 (0.208 ns
   above sign-off); they are now set from route-16 and pass on it, which is the data they were
   fitted to, so they are not confirmed.
 
-The mean `clk` arrival at the top's port registers is 3.896 ns at the slow corner against the
-aim of about 3 ns (`top_clock_latency`). `signoff/pending` holds every open item with its
-figures.
-
-![regen_part after routing](runs/route-8-regen_part.png)
-
-The picture is the routed partition of run route-8: the four SRAMs in two facing pairs on the
-west, their channels, and the logic toward the port corner at the bottom right.
-
-![regen_top after routing](runs/route-16-regen_top.png)
-
-The routed top of run route-16 with the partitions' layouts merged in: the four partitions, the
-spine between them with the symbol buffers on the west and the context and path tables on the
-east, each pair against the spine's edges, the top's logic in the channels between, and the `cnc_` pins
-spread over the east channel.
-
-| Target | Specification | Measured | Source |
-| --- | --- | --- | --- |
-| Core clock | 115.2 MHz (8.6805 ns), setup at 1.08 V, 125 C, 5% OCV, 0.26 ns uncertainty | `regen_part` setup slack +0.511 ns; `regen_top` +0.057 ns (the partitions timed by their Liberty views); both signed off | route-8 partition (repeated by route-11), route-16 top |
-| Sustained rate | at least 6 chip updates a cycle over 60 streams | 7.80 (122,880 updates in 15,757 cycles), `UPD_QUEUE_DEPTH` 4 | bench `workload`, commit `8a550f8` |
-| Write latency | at most 6 edges from the `upd_` pins | 5, for every update | formal proof, `make prove` |
-| Cells | about 15,000 a partition and 15,000 of the top's own | 10,995 in the partition (the sign-off count) and 40,067 at the top without buffers and ties, after synthesis | route-5, placement-2 |
-| Placed cells | about 75,000 | about 118,700 before the top's clock tree (4 x 14,366 and 61,194) | route-8 partition, route-10 top |
-| SRAMs | 20 | 20 | synthesis |
-| Partition floorplan | 1.4:1 at 52% starting utilization | 1.400:1 core, 52.0% planned, 56.16% routed | route-7, `scripts/check_floorplan.tcl` |
-| Channels between partitions | at most 40 um | 20.16 um | placement-2 |
-| Hold | slow and fast corners | `regen_part` +0.040 ns at the fast corner; `regen_top` +0.056 ns at the fast corner | route-8 partition, route-16 top |
-| Electrical | Liberty and SDC slew, capacitance and fanout limits | no miss at either level: `regen_part` (the run's first sign-off read 12 slew misses, closed by the ECO's driver sizing); `regen_top` worst slew 0.522 ns against 0.595 ns at an SRAM data pin (route-15: 0.602 ns, closed by the sizing stage); clock slew 113 ps against 150 ps; `clk` port skew 0.361 ns against 0.5 ns | route-8 partition, route-16 top |
-| Static IR drop | 3% a rail (1.5% each level) | worst pin, typical corner: `regen_part` 0.080% (VDD) and 0.092% (VSS), `regen_top` 0.262% and 0.254%, sums 0.342% and 0.345% | route-8 partition, route-16 top, `scripts/ir_budget.py` |
-| Flat timing | every mode and corner | `regen_part` passes (setup +0.531 ns, hold +0.026 ns); across the hierarchy the top passes in both modes at every corner (setup +0.313 ns at slow, hold +0.020 ns at fast), nominal parasitics at every corner | route-8 partition, route-16 top, `scripts/flat_timing.sh` |
-| Idle power | at most 15% of full load | 8.57% on the final netlists with their parasitics | route-16 top and route-8 partition, `scripts/idle_power.sh final` |
-| Layer RC | within 5% of extraction, judged on the least-squares fit | **open**: values fitted on route-7 against route-8's routed partition: Metal2 capacitance +5.4% (missed by 0.4%), Metal3 -3.9%, Metal4 -0.2%, Metal5 +4.2%, R within 0.7% (route-11 repeats it); route-16's routed top against its values fitted on route-7: Metal2 +6.9%, Metal3 +2.7%, Metal4 +8.2%, Metal5 -12.2% (three missed), R within 0.4% (route-10 read -1.3%, +2.5%, -1.1%, -9.5%); with the kit's values route-7 read up to +16.0% in the partition and +19.7% at the top | route-8, route-16, route-7, `scripts/layer_rc.sh` |
-| Stage margins | within 0.3 ns of sign-off, never above | **open**: `regen_part` passes with margins fitted to route-7 and route-8 (0.224, 0.284 and 0.251 ns under +0.511 ns), not confirmed since route-11 repeats route-8; `regen_top` failed on route-16 with the margins set from route-10 (placement 0.208 ns above the +0.057 ns sign-off) and passes with margins set from route-16 (0.152, 0.147 and 0.152 ns under), not confirmed | route-11 partition, route-16 top, `scripts/stage_margins.py` |
-| DRC, LVS | clean | `regen_part` clean; `regen_top` clean | route-8 partition, route-16 top |
-
-The figures come from the runs named in the last column, recorded in `runs/`. Route-16's stages
-ran by make, in a build folder that held the earlier runs' databases (see the status above). The
-cell counts are above the first estimate, and the plan's sizes section gives
-the cause and the corrected figures.
-
-Open items, including the weaknesses found so far, are listed in `signoff/pending`.
+The mean `clk` arrival at the top's port registers is 3.896 ns at the slow corner in route-16
+(4.197 ns in the flow's own reading with its 5% derate, and 4.068 ns over all registers after
+route-12's tree) against the aim of about 3 ns (`top_clock_latency`). `signoff/pending` holds
+every open item with its figures.
 
 ## RTL freeze
 
@@ -91,9 +104,10 @@ the constant. Channel 0 is now the constant 1 in the RTL too; the bench, coverag
 checks pass on it. The change before it, at commit `a2e3ee1`, was for route-7's setup miss on
 the lanes' fetch-address path (about 30 logic levels): each lane keeps the fetch address of
 every channel in a register, so the request path only selects it.
-The update queues stay 300 to 900 um from their partitions' port corners without an RTL change,
-because the paths into the `upd_` pins keep at least 5.5 ns of setup slack (the plan's floorplan
-section, route-7). An AXI reset shorter than 5 `axi_clk` cycles has a host rule in `doc/interface.rst`
+The update queues stay away from their partitions' port corners without an RTL change (the
+median of each queue's cells lies 558 to 1,279 um from its partition's `upd_valid` pin, Manhattan),
+because the paths into the `upd_` pins keep at least 5.274 ns of setup slack (the plan's floorplan
+section; release run after the clock tree, placement estimate). An AXI reset shorter than 5 `axi_clk` cycles has a host rule in `doc/interface.rst`
 instead of an RTL change. Any later RTL change needs a reason from a report, a review or a
 failing test, named in its commit.
 
@@ -116,7 +130,8 @@ cannot change an output). `make part top` builds both levels through placement, 
 takes both on to GDS, `make signoff` runs the sign-off command on both levels and then the
 project's own scripts (`flat-timing`, `layer-rc`, `stage-margins`, `idle-power`, `ir-budget`),
 and `make views` writes the hand-off views of both levels (`make check-views` checks them).
-With `make -j2 signoff` the partition's sign-off runs beside the top's stages. The release
+`make signoff` runs the levels one after the other, since the Makefile holds `.NOTPARALLEL`
+(`-j2` changes nothing). The release
 command, from a fresh clone with an empty `build/`, is:
 
 ```sh
