@@ -345,6 +345,12 @@ signoff-top: top-final signoff-part
 signoff: signoff-part signoff-top
 	$(MAKE) -k flat-timing layer-rc stage-margins idle-power ir-budget ci-scan ci-xcheck ci-floorplan
 
+# Global-route congestion pictures of both levels (pictures, not checks)
+.PHONY: congestion
+congestion:
+	scripts/congestion_map.sh regen_part $(BUILD)
+	scripts/congestion_map.sh regen_top $(BUILD)
+
 # Formal proof
 .PHONY: prove
 prove:

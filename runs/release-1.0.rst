@@ -132,6 +132,33 @@ is not part of the flow: the worst path into each partition's ``upd_`` pins has 
 0.821 ns (``u_issuer/cnc_data[3]``). The median of each update queue's cells lies 558 to 1,279 um
 (Manhattan) from its partition's ``upd_valid`` pin.
 
+Congestion at global route
+--------------------------
+
+``scripts/congestion_map.sh LEVEL`` (``make congestion``, a picture and not a check, added after the
+release commit) routes a level's global-route database again with the stage's layer settings
+in a session that saves nothing, dumps the router's usage heat map (percent of each tile's
+routing resources, with blocked resources counted as used) and renders it with
+``scripts/congestion_png.py``: blue is free, green half used, yellow 80%, red full. It was run
+on the release run's global-route databases of both levels. The router's own table (GRT-0096)
+read no overflow on any layer at either level.
+
+.. image:: release-1.0-regen_top-congestion.png
+
+The top (409 by 408 tiles of 7.2 um): the partitions and the SRAM pairs are red, being blocked;
+the spine reads green to yellow, with the densest tiles at its west end, where the control
+logic meets the west pins, and along the edges of the partitions' pin corners.
+
+.. image:: release-1.0-regen_part-congestion.png
+
+The partition (200 by 144 tiles): the four SRAMs are red; the densest tiles are in the two
+channels at the SRAMs' pin edges, on the vertical run east of the SRAMs, and at the port corner
+at the bottom right.
+
+No picture of route-6's global route (the layout before the path table's logic was kept on one
+side) exists to set beside these, since route-6's databases are gone with the machine that made
+them; its router table and markers are in ``runs/route-6.rst``.
+
 Stage run times
 ---------------
 

@@ -139,7 +139,7 @@ make -j2 signoff && make views && make check-views
 signoff run signoff/regen_part.toml --release --out build/release/regen_part
 signoff run signoff/regen_top.toml --release --out build/release/regen_top
 ```
-`make scan-sim` shifts through every scan chain of both placed levels, and `make check-cases`
+`make congestion` draws each level's global-route congestion map (`build/LEVEL/congestion.png`), `make scan-sim` shifts through every scan chain of both placed levels, and `make check-cases`
 shows the own scripts failing on their bad inputs in `tests/cases/`. Results go to `build/`.
 
 | Folder | Contents |
