@@ -51,7 +51,7 @@ finished when this was written (`runs/release-1.0.rst`):
 
 - `regen_part`: **SIGNOFF PASS** from the clean build, with every database the same to the byte as
   the signed-off partition of route-16, and `signoff run --release` passes as well. Its hand-off
-  views pass `make check-views`; its flat timing and stage margins pass, its layer RC misses
+  views pass `scripts/check_views.py`; its flat timing and stage margins pass, its layer RC misses
   (Metal2 capacitance +5.4%).
 - `regen_top`: the clean build repeats the fresh-clone check of route-16 through global route
   (placement +1.152 ns with ideal clocks, tree +0.064 ns and hold +0.048 ns, global route
@@ -60,8 +60,8 @@ finished when this was written (`runs/release-1.0.rst`):
 
 On this machine the partition's stages take about twice as long as in route-11 (its detailed
 route 76 minutes against 37, to the same routing), and `make -j2 signoff` runs the two levels one
-after the other (`.NOTPARALLEL`), so the clean run of both levels takes longer than the six
-hours that the plan allows; `release_run` in `signoff/pending` gives the figures. The `v1.0`
+after the other (`.NOTPARALLEL`), so the clean run of both levels takes well over six
+hours; `release_run` in `signoff/pending` gives the figures. The `v1.0`
 tag waits for the top's sign-off in this run.
 
 Until then the top's figures below are those of route-16 (`runs/route-16.rst`, flow of commit
