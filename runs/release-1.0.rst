@@ -13,8 +13,8 @@ the Makefile pins (the partition at 8, the top's placement, tree and global rout
 routing on at 12).
 
 Result so far: ``SIGNOFF PASS regen_part`` from the clean build, and ``SIGNOFF PASS`` with
-``--release``; the partition's hand-off views pass their checks. The top was in its detailed route
-when this record was last written; its sign-off, the own checks across the hierarchy and the
+``--release``; the partition's hand-off views pass their checks. The top was routed to 0 markers and was
+in its ECO stage when this record was last written; its sign-off, the own checks across the hierarchy and the
 top's views are not yet run, so the release is not made and ``v1.0`` is not tagged.
 
 Two levels in one make
@@ -120,9 +120,36 @@ check of route-16, which stopped after global route):
      - one endpoint; no overflow on any layer (Metal2 54.2%, Metal3 51.0%, Metal4 17.9%,
        Metal5 10.3%, TopMetal1 1.1% of the resources)
 
+   * - Detailed route
+     -
+     -
+     - 0 markers after 9 iterations (36,253, 10,786, 9,894, 413, 42, 13, 2, 2, 0), then three
+       antenna rounds (110 violations and 190 diodes, 9 and 13, 1 and 1), each routed again to
+       0 markers; 100 minutes at 12 threads (route-14: 56 minutes, 9 iterations and 3 rounds)
+   * - ECO, first round, on the nominal extraction of the routed database
+     - -0.559
+     - -0.014
+     - 103 slew misses; 96 drivers of slow nets (69 sized up, 27 buffered), 131 cells added,
+       1,717 nets routed again, each within 400 um of its pins
+
 The global-route miss (-0.031 ns, one endpoint) is left to the ECO stage, which repairs setup
 on the extraction of the routed database; route-16's top read +0.115 ns here and +0.057 ns at
 sign-off.
+
+Layer RC of the top's routed database against the values fitted on route-7
+(``scripts/layer_rc.sh regen_top build``, run from the clone while the ECO stage ran): Metal2
+capacitance +6.1%, Metal3 +3.4%, Metal4 +6.3% and Metal5 -13.2%, resistance within 0.1% on
+every judged layer and via; the check fails on three layers. Route-16's top read +6.9%, +2.7%,
++8.2% and -12.2%: a new placement and routing gives the same pattern, which is the
+``layer_rc`` row's finding, and the Metal5 figure is no closer.
+
+::
+
+  layer        wire_um  share   R_flow   R_fit  error   C_flow   C_fit  error  nets R_alone C_alone  verdict
+  Metal2       1131247  24.5%   0.4366   1.005   0.1%   0.1582   1.061   0.4%   413   1.002   0.988  FAIL
+  Metal3       2138031  46.3%   0.4408   0.999   0.0%   0.1870   1.034   0.1%  1554   1.000   1.042  pass
+  Metal4        738896  16.0%   0.4322   0.999   0.0%   0.1422   1.063   0.3%   440   0.997   1.024  FAIL
+  Metal5        597660  12.9%   0.4395   0.999   0.0%   0.1759   0.868   0.2%   363   0.999   0.883  FAIL
 
 Port paths of the update queues and the drain merge, read on the top's tree database (slow
 corner, placement estimate, the partitions' final Liberty views) by an own OpenSTA session that
@@ -335,6 +362,16 @@ router's fifth iteration on a few stubborn tiles ran on one thread for 38 minute
      - 05:59
      - 442 s
      - 1.7 GB
+   * - ``regen_top``
+     - detail_route
+     - 07:40
+     - 101 min
+     - 7.2 GB
+   * - ``regen_top``
+     - extract_routed
+     - 07:40
+     - 52 s
+     - 0.7 GB
 
 What this run does not show
 ---------------------------

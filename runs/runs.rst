@@ -536,3 +536,14 @@ and DRC figures exist only from the stages that produce them.
      - 0
      -
      - :doc:`release-1.0`
+   * - release-1.0
+     - ``d2107a6``, fresh clone, make
+     - ``regen_top``
+     - detailed route of the clean top, 9 iterations and three antenna rounds, each to 0 markers; the ECO stage's first round then reads the nominal extraction
+     - -0.559 (extracted, nominal)
+     - -0.907
+     - -0.014 (extracted, nominal)
+     - 0 at global route
+     - 0 router markers
+     -
+     - :doc:`release-1.0`
