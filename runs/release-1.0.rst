@@ -12,10 +12,12 @@ started at 03:09:15 UTC on 25 December 2026. Every stage ran by make at the thre
 the Makefile pins (the partition at 8, the top's placement, tree and global route at 3, its
 routing on at 12).
 
-Result so far: ``SIGNOFF PASS regen_part`` from the clean build, and ``SIGNOFF PASS`` with
-``--release``; the partition's hand-off views pass their checks. The top was routed to 0 markers and was
-in its ECO stage when this record was last written; its sign-off, the own checks across the hierarchy and the
-top's views are not yet run, so the release is not made and ``v1.0`` is not tagged.
+Result so far: ``SIGNOFF PASS regen_part`` from the clean build, twice, and ``SIGNOFF PASS`` with
+``--release``; the partition's hand-off views pass their checks. The top was routed to 0 markers,
+and its ECO, sizing and final stages ran by make in a second session on the same machine (see
+below). The top's sign-off by ``make signoff``, and with it the own checks that read it and the
+top's views, had not run when this record was last written, so the release is not made and
+``v1.0`` is not tagged.
 
 Two levels in one make
 ----------------------
@@ -29,6 +31,29 @@ at 03:34:55, while the first was still on the partition, so the guard had nothin
 first make later found the top's placement stages up to date by their content stamps. The top's
 placement therefore ran beside the partition's routing, as the plan asks, by two makes and not
 by ``make -j2``. The Makefile's comment no longer says otherwise (commit ``410b51e``).
+
+The second session
+------------------
+
+The first session ended at about 09:00 with the top's ECO stage in its first round; the ECO
+database was not written, so make redid that stage from its beginning. At 09:05 the same
+command was started again in the same clone and build folder. ``signoff-part`` is a phony
+target, so the partition's sign-off ran again first (09:05 to 09:23) and gave ``SIGNOFF PASS
+regen_part: 30 passed`` with the same figures (setup +0.511 ns, hold +0.040 ns, ``record`` 20 of
+20). At 09:06 the first make was held (``SIGSTOP`` on the make process alone, its sign-off child
+left to run) and a second ``make top-final`` took the top's ECO, sizing and final stages beside
+the partition's sign-off; the content stamps found every earlier stage up to date. The ECO's first
+round read the same figures as in the first session (-0.559 ns, hold -0.014 ns, 103 slew misses,
+96 drivers, 131 cells, 1,717 nets), so the stage repeated on this machine up to the point where it
+had been cut off.
+
+The top's ECO took 16,672 s (4.6 hours) at 12 threads here, against 7,185 s for route-15's on
+the faster machine: each of its two rounds routes the whole top again, with three antenna rounds
+in the first (20, 1 and 0 nets) and three in the second (11, 1 and 0). The partition's DRC in its
+sign-off took 997 s here against 367 s in route-11, so the top's sign-off, whose DRC took 3,704 s
+in route-16, is expected to take about three hours on this machine, which did not fit the rest of
+the session. The first make was therefore not continued to ``signoff-top``; it was stopped, and a
+later session continues the release command from that target, the stages being up to date.
 
 Repeats of earlier runs
 -----------------------
@@ -131,6 +156,19 @@ check of route-16, which stopped after global route):
      - -0.014
      - 103 slew misses; 96 drivers of slow nets (69 sized up, 27 buffered), 131 cells added,
        1,717 nets routed again, each within 400 um of its pins
+   * - ECO, second round, on the nominal extraction of the first round's database
+     - +0.096
+     - +0.034
+     - 70 slew misses against the stage's limits; 20 drivers (18 sized up, 2 buffered), 17 cells
+       added, 447 nets routed again; ECO database ``840221d6`` after 16,672 s at 12 threads
+   * - Sizing, on the nominal extraction of the ECO database
+     - +0.250
+     - +0.056
+     - 25 pins over the stage's 0.8 ns limit (worst 1.39 ns, the net of
+       ``u_chipsynth/fanout30558``), on 8 nets whose drivers were sized up; 8 SRAM input pins
+       over 0.5 ns (worst 0.71 ns, ``A_DIN[55]`` of both table SRAMs), 6 drivers sized up and one
+       register with no larger size; ``clk``'s 118 port registers at 4.124 ns and ``axi_clk``'s
+       108 at 4.591 ns on average, none outside the 0.2 ns window; 198 nets routed again
 
 The global-route miss (-0.031 ns, one endpoint) is left to the ECO stage, which repairs setup
 on the extraction of the routed database; route-16's top read +0.115 ns here and +0.057 ns at
@@ -158,6 +196,22 @@ is not part of the flow: the worst path into each partition's ``upd_`` pins has 
 ``cnc_`` output 3.187 ns (``cnc_last``), and the path from ``cnc_ready`` into the drain merge
 0.821 ns (``u_issuer/cnc_data[3]``). The median of each update queue's cells lies 558 to 1,279 um
 (Manhattan) from its partition's ``upd_valid`` pin.
+
+Antenna rules across the partition's edge
+-----------------------------------------
+
+OpenROAD's abstract of a hardened block carries no antenna figures, so the top's antenna repair
+does not see the gate area inside a partition that a top net reaches, and the kit's antenna deck
+counts a driver that only a higher metal joins as a protecting diffusion. A stricter copy of the
+kit's deck, made at run time by the sign-off command's notes on this kit (each layer's ratio
+taken as zero only where a diffusion larger than 0.16 um2 is joined by that layer and those below
+it), was run as a probe on the release run's partition GDS (``final.gds``, 483 s, 1.2 GB). It
+marks one net: the partition's input ``upd_chip1_i[10]``, which drives a hold delay cell
+(``hold5652``, ``sg13g2_dlygate4sd3_1``), with a cumulative ratio of 201.8 from Metal4 up,
+against the limit of 200 (its Metal4 alone 192.6). In the partition alone that net has no
+driver at all; in the merged top the driver joins from the top's routing. The notes give 220 as
+a ratio that may stand. The probe is not part of the flow or of ``make signoff``, and on the
+top's merged GDS it had not been run when this record was written.
 
 Congestion at global route
 --------------------------
@@ -376,9 +430,8 @@ router's fifth iteration on a few stubborn tiles ran on one thread for 38 minute
 What this run does not show
 ---------------------------
 
-- The top's routing, ECO, sizing, final stage and sign-off, the own checks across the hierarchy
-  (flat timing of the top, idle power, IR budget, the top's layer RC and stage margins), the
-  top's views and ``signoff run ... --release`` of the top: not run to their end when this record
-  was written.
+- The top's sign-off by ``make signoff``, the own checks that read it (the top's stage margins and
+  the IR budget), the top's hand-off views and ``check_views.py`` on them: not run when this
+  record was written.
 - The port-path figures and queue distances come from an own session on the tree database with
   the placement estimate, not from the sign-off's extraction.

@@ -539,10 +539,10 @@ and DRC figures exist only from the stages that produce them.
    * - release-1.0
      - ``d2107a6``, fresh clone, make
      - ``regen_top``
-     - detailed route of the clean top, 9 iterations and three antenna rounds, each to 0 markers; the ECO stage's first round then reads the nominal extraction
-     - -0.559 (extracted, nominal)
-     - -0.907
-     - -0.014 (extracted, nominal)
+     - detailed route of the clean top, 9 iterations and three antenna rounds, each to 0 markers; the ECO stage's two rounds (4.6 hours at 12 threads, run again from its start in a second session) and the sizing stage, which reads the nominal extraction of the ECO database
+     - +0.250 (extracted, nominal)
+     - 0
+     - +0.056 (extracted, nominal)
      - 0 at global route
      - 0 router markers
      -

@@ -56,10 +56,12 @@ finished when this was written (`runs/release-1.0.rst`):
 - `regen_top`: the clean build repeats the fresh-clone check of route-16 through global route
   (placement +1.152 ns with ideal clocks, tree +0.064 ns and hold +0.048 ns, global route
   -0.031 ns on one endpoint with no overflow), and routes to 0 markers with its antenna rounds
-  (100 minutes at 12 threads). Its ECO stage (first round on the routed extraction: -0.559 ns,
-  hold -0.014 ns, 103 slew misses), sizing, final stage and sign-off had not run to their end.
-  Its layer RC reads Metal2 +6.1%, Metal4 +6.3% and Metal5 -13.2% (route-16: +6.9%, +8.2%,
-  -12.2%).
+  (100 minutes at 12 threads). In a second session make ran its ECO stage again from its start
+  (first round on the routed extraction -0.559 ns, hold -0.014 ns, 103 slew misses; second round
+  +0.096 ns, hold +0.034 ns; 4.6 hours at 12 threads), then its sizing stage (+0.250 ns and hold
+  +0.056 ns before sizing, on the nominal extraction) and final stage. Its sign-off by `make
+  signoff` (about three hours on this machine) has not run. Its layer RC reads Metal2 +6.1%,
+  Metal4 +6.3% and Metal5 -13.2% (route-16: +6.9%, +8.2%, -12.2%).
 
 On this machine the partition's stages take about twice as long as in route-11 (its detailed
 route 76 minutes against 37, to the same routing), and `make -j2 signoff` runs the two levels one
