@@ -59,15 +59,22 @@ finished when this was written (`runs/release-1.0.rst`):
   (100 minutes at 12 threads). In a second session make ran its ECO stage again from its start
   (first round on the routed extraction -0.559 ns, hold -0.014 ns, 103 slew misses; second round
   +0.096 ns, hold +0.034 ns; 4.6 hours at 12 threads), then its sizing stage (+0.250 ns and hold
-  +0.056 ns before sizing, on the nominal extraction) and final stage. Its sign-off by `make
-  signoff` (about three hours on this machine) has not run. Its layer RC reads Metal2 +6.1%,
+  +0.056 ns before sizing, on the nominal extraction) and final stage. Its sign-off in the
+  release form (`signoff run signoff/regen_top.toml --release`) **fails** `slack` by 0.6 ps:
+  setup -0.000633 ns on one of 21,366 endpoints at the slow corner, a chip-synthesizer lane path
+  whose launch register the tree clocks 1.23 ns after its capture register; the sizing stage read
+  +0.250 ns there on the nominal extraction and repairs slew only. So the top does not sign off at
+  commit `d2107a6`. Its sign-off by `make signoff` (about three hours on this machine) has not
+  run. Its layer RC reads Metal2 +6.1%,
   Metal4 +6.3% and Metal5 -13.2% (route-16: +6.9%, +8.2%, -12.2%).
 
 On this machine the partition's stages take about twice as long as in route-11 (its detailed
 route 76 minutes against 37, to the same routing), and `make -j2 signoff` runs the two levels one
 after the other (`.NOTPARALLEL`), so the clean run of both levels takes well over six
 hours; `release_run` in `signoff/pending` gives the figures. The `v1.0`
-tag waits for the top's sign-off in this run.
+tag waits for a top that signs off: the setup miss is listed as `regen_top:slack` in
+`signoff/pending`, and its fix belongs in the top's last scripted ECO stage (sizing), after which
+the top's sizing, final stage and sign-off run again.
 
 Until then the top's figures below are those of route-16 (`runs/route-16.rst`, flow of commit
 `1883fab`), where both levels gave **SIGNOFF PASS**: a build folder that reused the databases of
