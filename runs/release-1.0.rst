@@ -227,6 +227,42 @@ only. The same databases give the same miss in ``make signoff``'s run of the top
 release commit ``d2107a6`` does not sign off the top; its fix belongs in the flow's last
 scripted ECO stage, followed by the sizing, final and sign-off stages again.
 
+Flat timing of the top on the release databases
+-----------------------------------------------
+
+``scripts/flat_timing.sh regen_top build`` (14:51 to 14:58, beside the release-form sign-off;
+both netlists linked flat, 394,710 leaf instances, each level's nominal extraction at every
+corner) fails:
+
+::
+
+  flat_timing: regen_top func slow: setup 0.2795 ns (TNS 0.0000), hold -0.0322 ns (TNS -0.0322): FAIL
+  flat_timing: regen_top shift slow: setup 13.2931 ns (TNS 0.0000), hold -0.0322 ns (TNS -0.0322): FAIL
+  flat_timing: regen_top func typ: setup 2.2850 ns (TNS 0.0000), hold 0.0176 ns (TNS 0.0000): pass
+  flat_timing: regen_top shift typ: setup 15.7147 ns (TNS 0.0000), hold 0.0176 ns (TNS 0.0000): pass
+  flat_timing: regen_top func fast: setup 3.0018 ns (TNS 0.0000), hold -0.0006 ns (TNS -0.0006): FAIL
+  flat_timing: regen_top shift fast: setup 17.1450 ns (TNS 0.0000), hold -0.0006 ns (TNS -0.0006): FAIL
+
+Both hold misses are one path, inside the top and not across the partition's edge:
+``u_ctrl/u_symbols.store_data[4]`` through ``hold27094`` and ``place24126`` to ``A_DIN[4]`` of
+``u_ctrl/u_symbols.u_symbol_half1.u_macro``, whose hold time is 0.925 ns at the slow corner. The
+sizing stage had sized ``place24126`` up from ``sg13g2_buf_2`` to ``sg13g2_buf_8`` to hold the
+SRAM's input slew under 0.5 ns, and it does not time hold after its changes. The sign-off's
+``slack`` check, which times hold at the slow corner with the rules' maximum RC and at the fast
+corner with their minimum, found no hold miss. The setup figure here (+0.280 ns at the slow
+corner, nominal RC) is the path that the sign-off reads at -0.0006 ns with the maximum RC.
+
+So the top's last scripted stage is the common cause of both misses: it changes drivers on
+the nominal extraction and times neither setup with the sign-off's maximum RC nor hold at all.
+The fix, for the next run of the top's sizing stage, is a timing repair at the stage's end on
+the sign-off's corner parasitics (the nominal extraction with capacitance times 1.12 at the slow
+corner and 0.88 at the fast one, as the sign-off command reads it), with setup and hold margins,
+before the changed nets are routed again. A probe on the final database with the sign-off's
+slow parasitics found no larger size of the path's slowest cell (``sg13g2_a221oi_1``, the kit
+has no ``_2``); the resizer's setup repair, run there without the incremental global route that
+the stage holds open, crashed (signal 11 in ``grt::GlobalRouter::addDirtyNet``), so the probe
+gives no figure for the fix.
+
 Antenna rules across the partition's edge
 -----------------------------------------
 

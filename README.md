@@ -19,7 +19,7 @@ east, each pair against the spine's edges, the top's logic in the channels betwe
 
 | Target | Specification | Measured | Source |
 | --- | --- | --- | --- |
-| Core clock | 115.2 MHz (8.6805 ns), setup at 1.08 V, 125 C, 5% OCV, 0.26 ns uncertainty | `regen_part` setup slack +0.511 ns; `regen_top` +0.057 ns (the partitions timed by their Liberty views); both signed off | release-1.0 partition (route-8's databases to the byte), route-16 top |
+| Core clock | 115.2 MHz (8.6805 ns), setup at 1.08 V, 125 C, 5% OCV, 0.26 ns uncertainty | `regen_part` setup slack +0.511 ns; `regen_top` +0.057 ns (the partitions timed by their Liberty views); both signed off; the release run's top (commit `d2107a6`) **misses** by 0.0006 ns on one endpoint (`signoff run --release`) | release-1.0 partition (route-8's databases to the byte), route-16 top, release-1.0 top |
 | Sustained rate | at least 6 chip updates a cycle over 60 streams | 7.80 (122,880 updates in 15,757 cycles), `UPD_QUEUE_DEPTH` 4 | bench `workload`, commit `8a550f8` |
 | Write latency | at most 6 edges from the `upd_` pins | 5, for every update | formal proof, `make prove` |
 | Cells | about 15,000 a partition and 15,000 of the top's own | 10,995 in the partition (the sign-off count) and 40,067 at the top without buffers and ties, after synthesis | route-5, placement-2 |
@@ -30,7 +30,7 @@ east, each pair against the spine's edges, the top's logic in the channels betwe
 | Hold | slow and fast corners | `regen_part` +0.040 ns at the fast corner; `regen_top` +0.056 ns at the fast corner | release-1.0 partition, route-16 top |
 | Electrical | Liberty and SDC slew, capacitance and fanout limits | no miss at either level: `regen_part` (route-8's first sign-off read 12 slew misses, closed by the ECO's driver sizing); `regen_top` worst slew 0.522 ns against 0.595 ns at an SRAM data pin (route-15: 0.602 ns, closed by the sizing stage); clock slew 113 ps against 150 ps; `clk` port skew 0.361 ns against 0.5 ns | release-1.0 partition, route-16 top |
 | Static IR drop | 3% a rail (1.5% each level) | worst pin, typical corner: `regen_part` 0.080% (VDD) and 0.092% (VSS), `regen_top` 0.262% and 0.254%, sums 0.342% and 0.345% | release-1.0 partition, route-16 top, `scripts/ir_budget.py` |
-| Flat timing | every mode and corner | `regen_part` passes (setup +0.531 ns, hold +0.026 ns); across the hierarchy the top passes in both modes at every corner (setup +0.313 ns at slow, hold +0.020 ns at fast), nominal parasitics at every corner | release-1.0 partition, route-16 top, `scripts/flat_timing.sh` |
+| Flat timing | every mode and corner | `regen_part` passes (setup +0.531 ns, hold +0.026 ns); across the hierarchy the top passes in both modes at every corner (setup +0.313 ns at slow, hold +0.020 ns at fast), nominal parasitics at every corner; the release run's top **fails** hold: -0.032 ns at slow and -0.0006 ns at fast, one SRAM data pin whose driver the sizing stage sized up (setup +0.280 ns) | release-1.0 partition, route-16 top, release-1.0 top, `scripts/flat_timing.sh` |
 | Idle power | at most 15% of full load | 8.57% on the final netlists with their parasitics | route-16 top and route-8 partition, `scripts/idle_power.sh final` |
 | Layer RC | within 5% of extraction, judged on the least-squares fit | **open**: values fitted on route-7 against route-8's routed partition: Metal2 capacitance +5.4% (missed by 0.4%), Metal3 -3.9%, Metal4 -0.2%, Metal5 +4.2%, R within 0.7% (route-11 and the release run repeat it); route-16's routed top against its values fitted on route-7: Metal2 +6.9%, Metal3 +2.7%, Metal4 +8.2%, Metal5 -12.2% (three missed), R within 0.4% (route-10 read -1.3%, +2.5%, -1.1%, -9.5%); with the kit's values route-7 read up to +16.0% in the partition and +19.7% at the top | route-8, route-16, route-7, `scripts/layer_rc.sh` |
 | Stage margins | within 0.3 ns of sign-off, never above | **open**: `regen_part` passes with margins fitted to route-7 and route-8 (0.224, 0.284 and 0.251 ns under +0.511 ns), not confirmed since route-11 repeats route-8; `regen_top` failed on route-16 with the margins set from route-10 (placement 0.208 ns above the +0.057 ns sign-off) and passes with margins set from route-16 (0.152, 0.147 and 0.152 ns under), not confirmed | route-11 partition, route-16 top, `scripts/stage_margins.py` |
@@ -64,8 +64,10 @@ finished when this was written (`runs/release-1.0.rst`):
   setup -0.000633 ns on one of 21,366 endpoints at the slow corner, a chip-synthesizer lane path
   whose launch register the tree clocks 1.23 ns after its capture register; the sizing stage read
   +0.250 ns there on the nominal extraction and repairs slew only. So the top does not sign off at
-  commit `d2107a6`. Its sign-off by `make signoff` (about three hours on this machine) has not
-  run. Its layer RC reads Metal2 +6.1%,
+  commit `d2107a6`. Its flat timing across the hierarchy fails hold by 0.032 ns at the slow corner
+  and 0.0006 ns at the fast one (nominal RC), at an SRAM data pin whose driver the sizing stage
+  had sized up; the sizing stage times neither. Its sign-off by `make signoff` (about three hours
+  on this machine) has not run. Its layer RC reads Metal2 +6.1%,
   Metal4 +6.3% and Metal5 -13.2% (route-16: +6.9%, +8.2%, -12.2%).
 
 On this machine the partition's stages take about twice as long as in route-11 (its detailed
