@@ -263,6 +263,33 @@ has no ``_2``); the resizer's setup repair, run there without the incremental gl
 the stage holds open, crashed (signal 11 in ``grt::GlobalRouter::addDirtyNet``), so the probe
 gives no figure for the fix.
 
+The sizing stage's timing repair
+--------------------------------
+
+After this run, the sizing stage (``flow/stages/sizing.tcl``, values in
+``flow/regen_top/sizing.tcl``) ends its edits with a timing repair: hold to 0.06 ns on the
+nominal extraction, then, with the extraction read again at each corner as the sign-off scales
+it (``*C_UNIT 1.12 PF`` at the slow corner, ``0.88 PF`` at the fast one), setup to 0.1 ns and hold
+to 0.06 ns. The changed stage was run by hand on the release run's ECO database, in a build folder
+of its own with the make's tool environment and 12 threads (15:11 onward, beside the release-form
+sign-off):
+
+::
+
+  flow: regen_top: sizing_before worst slack 0.250 ns, total 0.000 ns, worst hold slack 0.056 ns, 25 slew and 0 capacitance misses
+  [INFO RSZ-0046] Found 4 endpoints with hold violations.
+  flow: regen_top: sizing_nominal worst slack 0.285 ns, total 0.000 ns, worst hold slack 0.061 ns, 0 slew and 0 capacitance misses
+  [INFO RSZ-0094] Found 3 endpoints with setup violations.
+  [INFO RSZ-0051] Resized 5 instances: 5 up, 0 up match, 0 down, 0 VT
+  [INFO RSZ-0046] Found 34 endpoints with hold violations.
+  [INFO RSZ-0032] Inserted 34 hold buffers.
+  flow: regen_top: sizing_corners worst slack 0.101 ns, total 0.000 ns, worst hold slack 0.060 ns, 0 slew and 0 capacitance misses
+  flow: regen_top: 37 cells added, 734 nets to route again
+
+The stage's slew sizing is unchanged and made the same 14 changes as in the release run. The
+figures above are the resizer's, before the 734 changed nets are routed again; whether the routed
+result signs off is not shown here.
+
 Antenna rules across the partition's edge
 -----------------------------------------
 

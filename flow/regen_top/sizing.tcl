@@ -23,3 +23,12 @@ set sizing_macro_slew_limit 0.5
 # sign-off's figure is over twice that), and the next latest of clk's port
 # registers 0.082 ns after it.
 set sizing_port_window 0.2
+
+# Repair setup to 0.1 ns and hold to 0.06 ns on the sign-off's corner parasitics
+# The release run's top missed setup at sign-off by 0.0006 ns on one endpoint
+# and hold in flat timing by 0.032 ns (runs/release-1.0.rst). The hold margin
+# is the ECO's; the setup margin covers the rules' corners being read here
+# on the stage's own global-route estimate for the nets that it changes.
+set sizing_setup_margin 0.1
+set sizing_hold_margin 0.06
+set sizing_corner_factors {slow 1.12 fast 0.88}

@@ -157,6 +157,43 @@ proc trim_port_registers {window} {
   }
 }
 
+# Repair timing as the sign-off reads it
+# The stage's slew figures come from the nominal extraction, but the sign-off
+# times the slow corner with the rules' capacitance times 1.12 and the fast
+# corner with it times 0.88 (it writes *C_UNIT 1.12 PF and 0.88 PF into
+# copies of one nominal extraction), and the own flat-timing check times
+# every corner on the nominal extraction. The release run's top read
+# +0.250 ns before this stage on the nominal extraction and -0.0006 ns at
+# sign-off, on a path that the nominal extraction put at +0.45 ns, and the
+# stage's sizing of a SRAM input driver left a hold miss of 0.032 ns at the
+# slow corner in flat timing. Hold is therefore repaired on the nominal
+# extraction first; then the extraction is read again with the sign-off's
+# scaling at each corner, and setup and hold are repaired on that.
+proc corner_spef {name corner factor} {
+  set stream [open $::build/eco.spef]
+  set text [read $stream]
+  close $stream
+  set header [string range $text 0 2000]
+  if {[regexp -all -line {^\*C_UNIT 1 PF$} $header] != 1} { error "flow: no '*C_UNIT 1 PF' line in the head of eco.spef" }
+  regsub -line {^\*C_UNIT 1 PF$} $header "*C_UNIT $factor PF" header
+  set file $::build/${name}_$corner.spef
+  set stream [open $file.tmp w]
+  puts -nonewline $stream $header[string range $text 2001 end]
+  close $stream
+  file rename -force $file.tmp $file
+  return $file
+}
+proc repair_sign_off_timing {name setup_margin hold_margin} {
+  repair_timing -hold -hold_margin $hold_margin
+  report_extracted ${name}_nominal
+  foreach {corner factor} $::sizing_corner_factors {
+    read_spef -corner $corner [corner_spef $name $corner $factor]
+  }
+  repair_timing -setup -setup_margin $setup_margin -skip_pin_swap
+  repair_timing -hold -hold_margin $hold_margin
+  report_extracted ${name}_corners
+}
+
 read_spef $build/eco.spef
 report_extracted sizing_before
 set before [net_signatures]
@@ -165,6 +202,7 @@ global_route -start_incremental
 upsize_slew_drivers sizing
 if {[info exists sizing_macro_slew_limit]} { size_macro_input_drivers $sizing_macro_slew_limit }
 if {[info exists sizing_port_window]} { trim_port_registers $sizing_port_window }
+if {[info exists sizing_setup_margin]} { repair_sign_off_timing sizing $sizing_setup_margin $sizing_hold_margin }
 detailed_placement
 check_placement -verbose
 set after [net_signatures]
