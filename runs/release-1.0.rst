@@ -227,6 +227,28 @@ only. The same databases give the same miss in ``make signoff``'s run of the top
 release commit ``d2107a6`` does not sign off the top; its fix belongs in the flow's last
 scripted ECO stage, followed by the sizing, final and sign-off stages again.
 
+The run ended at 15:15, 24 minutes at ``-j 8`` (the DRC in its release form, without the kit's
+extra rules, ran beside the other checks and ended 1,338 s in):
+
+::
+
+  PASS  routing      6 of 6 items passed, 908 s
+  PASS  ir           2 of 2 items passed, 1138 s
+  PASS  rtl          6 of 6 items passed, 1299 s
+  PASS  drc          3 of 3 items passed, 1338 s
+  PASS  lvs          12 of 12 items passed, 1384 s
+  PASS  mutants      2 of 2 items passed, 1427 s
+  FAIL  record       21 of 22 items passed, 0 s
+          fail excepted_endpoints: 3657, recorded as 3695 (within 0.02)
+  SIGNOFF FAIL regen_top (not signed off): 29 passed; failed: slack, record; not applicable: frozen, rebuilt, faults
+
+Every other check passed, electrical, clocks, DRC, LVS, the RTL check and IR among them. Its
+figures: setup -0.000633 ns, hold +0.002615 ns, power 141.63 mW, cell area 1,320,600 um2, wire
+4,629,500 um, 46,290 timed endpoints. The ``record`` miss is route-16's row for the endpoints
+under an exception (3,695 there, 3,657 here, 1.0% apart), which the command fails although the
+help text gives 2% for the main figures; how it bounds this count was not looked into. The row
+is route-16's and is renewed by a ``--record`` run of the top that signs off.
+
 Flat timing of the top on the release databases
 -----------------------------------------------
 

@@ -63,8 +63,10 @@ finished when this was written (`runs/release-1.0.rst`):
   release form (`signoff run signoff/regen_top.toml --release`) **fails** `slack` by 0.6 ps:
   setup -0.000633 ns on one of 21,366 endpoints at the slow corner, a chip-synthesizer lane path
   whose launch register the tree clocks 1.23 ns after its capture register; the sizing stage read
-  +0.250 ns there on the nominal extraction and repairs slew only. So the top does not sign off at
-  commit `d2107a6`. Its flat timing across the hierarchy fails hold by 0.032 ns at the slow corner
+  +0.250 ns there on the nominal extraction and repairs slew only. Every other check of that run
+  passes (DRC, LVS, RTL, electrical, clocks, IR among them; hold +0.003 ns, power 141.6 mW) except
+  `record`, whose row of excepted endpoints is route-16's (3,695 against 3,657). So the top does
+  not sign off at commit `d2107a6`. Its flat timing across the hierarchy fails hold by 0.032 ns at the slow corner
   and 0.0006 ns at the fast one (nominal RC), at an SRAM data pin whose driver the sizing stage
   had sized up; the sizing stage times neither. Its sign-off by `make signoff` (about three hours
   on this machine) has not run. Its layer RC reads Metal2 +6.1%,
