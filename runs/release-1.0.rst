@@ -285,6 +285,30 @@ has no ``_2``); the resizer's setup repair, run there without the incremental gl
 the stage holds open, crashed (signal 11 in ``grt::GlobalRouter::addDirtyNet``), so the probe
 gives no figure for the fix.
 
+Other own checks of the release top
+-----------------------------------
+
+Run from the clone on the release top's databases, beside or after its release-form sign-off:
+
+- ``scripts/idle_power.sh final`` (14:58 to 15:11): passes; idle standard-cell power is 8.49% of
+  full load (limit 15%; route-16: 8.57%).
+- ``scripts/ir_budget.py build/release`` on the release-form sign-off runs of both levels: passes;
+  worst pins at the typical corner ``regen_part`` 0.080% (VDD) and 0.092% (VSS), ``regen_top``
+  0.250% and 0.266%, sums 0.330% and 0.357% against 3%.
+- ``scripts/stage_margins.py regen_top build/release/regen_top/report.json --build build``:
+  passes. The margins were set from route-16 (1.33, 0.24 and 0.21 ns); the release top is a new
+  placement, tree and routing, so this is the first reading on data that they were not fitted to:
+
+::
+
+  stage     slack_ns margin_ns   less_ns   signoff   gap_ns  verdict
+  placed      +1.152     1.330    -0.178    -0.001    0.177  pass
+  cts         +0.064     0.240    -0.176    -0.001    0.175  pass
+  grt         -0.031     0.210    -0.241    -0.001    0.240  pass
+
+  The sign-off figure is the release form's -0.001 ns; a top that signs off after the sizing
+  stage's repair reads higher, and the global-route gap then nears the 0.3 ns window.
+
 The sizing stage's timing repair
 --------------------------------
 
