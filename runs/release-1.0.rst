@@ -306,8 +306,8 @@ Run from the clone on the release top's databases, beside or after its release-f
   cts         +0.064     0.240    -0.176    -0.001    0.175  pass
   grt         -0.031     0.210    -0.241    -0.001    0.240  pass
 
-  The sign-off figure is the release form's -0.001 ns; a top that signs off after the sizing
-  stage's repair reads higher, and the global-route gap then nears the 0.3 ns window.
+The sign-off figure is the release form's -0.001 ns; a top that signs off after the sizing
+stage's repair reads higher, and the global-route gap then nears the 0.3 ns window.
 
 The sizing stage's timing repair
 --------------------------------
