@@ -33,7 +33,7 @@ east, each pair against the spine's edges, the top's logic in the channels betwe
 | Flat timing | every mode and corner | `regen_part` passes (setup +0.531 ns, hold +0.026 ns); across the hierarchy the top passes in both modes at every corner (setup +0.313 ns at slow, hold +0.020 ns at fast), nominal parasitics at every corner; the release run's top **fails** hold: -0.032 ns at slow and -0.0006 ns at fast, one SRAM data pin whose driver the sizing stage sized up (setup +0.280 ns) | release-1.0 partition, route-16 top, release-1.0 top, `scripts/flat_timing.sh` |
 | Idle power | at most 15% of full load | 8.57% on the final netlists with their parasitics | route-16 top and route-8 partition, `scripts/idle_power.sh final` |
 | Layer RC | within 5% of extraction, judged on the least-squares fit | **open**: values fitted on route-7 against route-8's routed partition: Metal2 capacitance +5.4% (missed by 0.4%), Metal3 -3.9%, Metal4 -0.2%, Metal5 +4.2%, R within 0.7% (route-11 and the release run repeat it); route-16's routed top against its values fitted on route-7: Metal2 +6.9%, Metal3 +2.7%, Metal4 +8.2%, Metal5 -12.2% (three missed), R within 0.4% (route-10 read -1.3%, +2.5%, -1.1%, -9.5%); with the kit's values route-7 read up to +16.0% in the partition and +19.7% at the top | route-8, route-16, route-7, `scripts/layer_rc.sh` |
-| Stage margins | within 0.3 ns of sign-off, never above | **open**: `regen_part` passes with margins fitted to route-7 and route-8 (0.224, 0.284 and 0.251 ns under +0.511 ns), not confirmed since route-11 repeats route-8; `regen_top` failed on route-16 with the margins set from route-10 (placement 0.208 ns above the +0.057 ns sign-off) and passes with margins set from route-16 (0.152, 0.147 and 0.152 ns under), not confirmed | route-11 partition, route-16 top, `scripts/stage_margins.py` |
+| Stage margins | within 0.3 ns of sign-off, never above | **open**: `regen_part` passes with margins fitted to route-7 and route-8 (0.224, 0.284 and 0.251 ns under +0.511 ns), not confirmed since route-11 repeats route-8; `regen_top` failed on route-16 with the margins set from route-10 (placement 0.208 ns above the +0.057 ns sign-off) and passes with margins set from route-16 (0.152, 0.147 and 0.152 ns under); the release run's new top passes with them (0.177, 0.175 and 0.240 ns under its -0.001 ns release-form sign-off) | route-11 partition, route-16 top, release-1.0 top, `scripts/stage_margins.py` |
 | DRC, LVS | clean | `regen_part` clean; `regen_top` clean | release-1.0 partition, route-16 top |
 
 The figures come from the runs named in the last column, recorded in `runs/`. Route-16's top
@@ -68,17 +68,24 @@ finished when this was written (`runs/release-1.0.rst`):
   `record`, whose row of excepted endpoints is route-16's (3,695 against 3,657). So the top does
   not sign off at commit `d2107a6`. Its flat timing across the hierarchy fails hold by 0.032 ns at the slow corner
   and 0.0006 ns at the fast one (nominal RC), at an SRAM data pin whose driver the sizing stage
-  had sized up; the sizing stage times neither. Its sign-off by `make signoff` (about three hours
-  on this machine) has not run. Its layer RC reads Metal2 +6.1%,
-  Metal4 +6.3% and Metal5 -13.2% (route-16: +6.9%, +8.2%, -12.2%).
+  had sized up; the sizing stage times neither. Its idle power (8.49%), the IR budget (sums
+  0.330% and 0.357%) and its stage margins pass, the margins on a run that they were not fitted to
+  for the first time. Its sign-off by `make signoff` (about three hours on this machine) has not
+  run. Its layer RC reads Metal2 +6.1%, Metal4 +6.3% and Metal5 -13.2% (route-16: +6.9%, +8.2%,
+  -12.2%).
 
 On this machine the partition's stages take about twice as long as in route-11 (its detailed
 route 76 minutes against 37, to the same routing), and `make -j2 signoff` runs the two levels one
 after the other (`.NOTPARALLEL`), so the clean run of both levels takes well over six
 hours; `release_run` in `signoff/pending` gives the figures. The `v1.0`
-tag waits for a top that signs off: the setup miss is listed as `regen_top:slack` in
-`signoff/pending`, and its fix belongs in the top's last scripted ECO stage (sizing), after which
-the top's sizing, final stage and sign-off run again.
+tag waits for a top that signs off: the setup miss is listed as `regen_top:slack` and the
+flat-timing miss as `flat_timing` in `signoff/pending`. Since commit `2c380fb` the top's sizing
+stage ends with a timing repair on the sign-off's corner parasitics (hold on the nominal
+extraction, then setup and hold with capacitance times 1.12 at the slow corner and 0.88 at the
+fast one); on the release run's ECO database it reads +0.101 ns and hold +0.060 ns before its
+changed nets are routed again (`runs/release-1.0.rst`). The release needs the top's sizing,
+final stage and sign-off run again at that commit, which make does from the release build by
+its content stamps.
 
 Until then the top's figures below are those of route-16 (`runs/route-16.rst`, flow of commit
 `1883fab`), where both levels gave **SIGNOFF PASS**: a build folder that reused the databases of
