@@ -391,3 +391,7 @@ on (route-14, ``runs/route-14.rst``). TopMetal2 straps carry power across the di
 onto the TopMetal1 of the partitions and of the spine. The static drop limit of 3% per rail is
 split into 1.5% in a partition and 1.5% at the top, because the drops of the two levels add. The
 top is fed where its TopMetal2 straps meet the die edge, as the chip's core ring will feed them.
+In the release run (``runs/release-1.0.rst``, the release-form sign-off of each level) the worst
+pins read 0.080% (VDD) and 0.092% (VSS) in the partition and 0.250% and 0.266% at the top, sums
+of 0.330% and 0.357%, so either level's share could be cut to a third of its 1.5% and the split
+still hold.
