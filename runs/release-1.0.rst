@@ -349,8 +349,18 @@ marks one net: the partition's input ``upd_chip1_i[10]``, which drives a hold de
 (``hold5652``, ``sg13g2_dlygate4sd3_1``), with a cumulative ratio of 201.8 from Metal4 up,
 against the limit of 200 (its Metal4 alone 192.6). In the partition alone that net has no
 driver at all; in the merged top the driver joins from the top's routing. The notes give 220 as
-a ratio that may stand. The probe is not part of the flow or of ``make signoff``, and on the
-top's merged GDS it had not been run when this record was written.
+a ratio that may stand. The probe is not part of the flow or of ``make signoff``.
+
+On the release top's merged GDS (``final.gds`` of d2107a6's top, the partitions' layouts merged
+in; 2,134 s, 4.0 GB) the probe marks 18 gates, two on each of nine nets, all inside the
+partitions near their port corners, where the top's routing joins a partition input before
+the top's driver does. Seven nets read 202.5 to 219.6, within the 220 that the notes let stand.
+Two do not: ``rst_n`` of ``u_part0``, which drives a hold delay cell (``hold5858``) at the
+partition's port corner, reads 516.3, and a net of ``u_part3`` reads 224.8. The sign-off's
+``antenna`` check (OpenROAD's ``check_antennas``, which has no antenna figures for the
+partition's pins) and its DRC pass them. The notes' cure is an antenna diode beside each of the
+partition's inputs before global routing; the flow has none, and the item is listed as
+``boundary_antenna`` in ``signoff/pending``.
 
 Congestion at global route
 --------------------------
