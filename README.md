@@ -70,7 +70,10 @@ finished when this was written (`runs/release-1.0.rst`):
   and 0.0006 ns at the fast one (nominal RC), at an SRAM data pin whose driver the sizing stage
   had sized up; the sizing stage times neither. Its idle power (8.49%), the IR budget (sums
   0.330% and 0.357%) and its stage margins pass, the margins on a run that they were not fitted to
-  for the first time. Its sign-off by `make signoff` (about three hours on this machine) has not
+  for the first time. A stricter antenna deck, run as a probe, finds two partition inputs that the
+  top's routing reaches before their driver, over the ratio that the kit's notes let stand
+  (`rst_n` of `u_part0` at 516 against 200; `boundary_antenna`), which neither the flow nor the
+  sign-off sees. Its sign-off by `make signoff` (about three hours on this machine) has not
   run. Its layer RC reads Metal2 +6.1%, Metal4 +6.3% and Metal5 -13.2% (route-16: +6.9%, +8.2%,
   -12.2%).
 
