@@ -547,3 +547,14 @@ and DRC figures exist only from the stages that produce them.
      - 0 router markers
      -
      - :doc:`release-1.0`
+   * - release-1.0
+     - ``d2107a6``, fresh clone, make
+     - ``regen_top``
+     - ``signoff run --release -j 8`` on the final databases: SIGNOFF FAIL, slack (one endpoint) and record (route-16's excepted-endpoint row); 29 checks passed, DRC and LVS clean; flat timing fails hold at one SRAM data pin; a strict antenna probe marks two partition inputs over 220
+     - -0.0006
+     - -0.0006
+     - +0.003 (fast)
+     -
+     - 0
+     -
+     - :doc:`release-1.0`
