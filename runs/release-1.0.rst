@@ -336,9 +336,9 @@ The stage's slew sizing is unchanged and made the same 14 changes as in the rele
 figures above are the resizer's, before the 734 changed nets are routed again. The routing
 reached 0 markers after 12 iterations (7,091 at the first, 241 at the sixth) by 16:09; its first
 antenna round found 7 nets, and the routing after its diodes was still on its third iteration
-(399 markers) when this record was last written at 16:25, near the end of the session. The stage's
-routed result, its final stage and its sign-off are therefore not shown, and the release needs
-them run by make at the commit that holds the change.
+(399 markers) at 16:25, and the stage saved its database at 16:44, near the end of the session.
+Its final stage and its sign-off were not run to their end in the session, so whether the change
+closes the top is not shown, and the release needs them run by make at the commit that holds it.
 
 Antenna rules across the partition's edge
 -----------------------------------------
