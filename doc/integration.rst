@@ -142,11 +142,9 @@ can reset either domain alone, and at power-up you can assert both and release t
 order. Until the core leaves reset the AXI port accepts no address. After ``rst_n`` rises the
 partitions clear the chip buffer for 512 ``clk`` cycles, and ``STATUS.CLEAR_DONE`` is then set.
 
-An AXI reset of 4 ``axi_clk`` cycles meets the synchronizer, but an access that the core took
-just before it can still be waiting for a table and then answer the first access after the
-reset, which is never carried out. Hold ``axi_rst_n`` low for 5 ``axi_clk`` cycles or more, or
-present no address in the first ``axi_clk`` cycle after the domain leaves reset. The interface
-page gives the outcome of every access in flight at either reset.
+An AXI reset of 4 ``axi_clk`` cycles is enough at any time, and an access presented in the
+first cycle after it is carried out. The interface page gives the outcome of every access in
+flight at either reset.
 
 The block bounds each reset net by half a period of its clock from the pin and drops its hold
 check, so your reset nets need no timing against the clocks, only a glitch-free level. With

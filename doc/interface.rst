@@ -59,7 +59,8 @@ What each reset does:
        lost. ``sym_ready`` and ``cnc_valid`` are low. AXI accesses are answered as described
        below. When ``rst_n`` rises the four partitions clear the whole chip buffer (512
        cycles) before ``STATUS.CLEAR_DONE`` is set. Table and symbol buffer contents are not
-       cleared, but the symbol load and the staging register are empty.
+       cleared, but the symbol load and the staging register are empty, so a high-word write
+       is answered with SLVERR until a low word is written again (see *Table access*).
    * - ``axi_rst_n`` low, ``rst_n`` high
      - The AXI slave and ``irq`` return to idle (``irq`` low, every ready and valid low). The
        core keeps running: windows, drains, strobes and registers are unaffected. An access
@@ -77,7 +78,8 @@ with the load and the pending strobes, and a canceller word transferred on it ha
 The core carries out an AXI access only on a ``clk`` edge that falls between two ``axi_clk``
 edges, and only up to the second ``clk`` edge after ``rst_n`` falls. An access that it has
 carried out by then is answered as usual. Every other access that the slave has accepted is
-answered with SLVERR and has no effect. ``AWREADY`` and ``ARREADY`` fall on the ``axi_clk``
+answered with SLVERR and has no effect. A write is accepted with its address, so a write whose
+address was accepted before the core reset is answered with SLVERR wherever its data arrives. ``AWREADY`` and ``ARREADY`` fall on the ``axi_clk``
 edge at or after the edge where the core enters reset and rise again on the ``axi_clk`` edge at
 or after the edge where it leaves reset. An address can still be accepted on the edge where
 they fall, and it is answered with SLVERR. An OKAY response always means that the access took
@@ -89,12 +91,11 @@ The slave passes an access to the core on an ``axi_clk`` edge up to the second a
 ``axi_rst_n`` falls. The response of every access in flight at an AXI reset is lost, so after
 the reset you must read back or repeat every access that had not been answered, and write both
 words of a table entry again if either word was in flight. An access that the core took can
-still be waiting for the tables when the AXI domain leaves reset. If ``axi_rst_n`` was low for
-less than 5 ``axi_clk`` cycles, present no address in the first ``axi_clk`` cycle after the
-domain leaves reset, because that access could be answered with the response of the old one
-and never be carried out.
+still be waiting for the tables when the AXI domain leaves reset. The core carries it out and
+gives it no answer, and the slave passes no new access to the core until the core has finished
+the old one, so the first access after the reset can take longer than usual.
 
-Apart from that case the first cycle after a reset ends is an ordinary cycle. A symbol word or a
+The first cycle after a reset ends is an ordinary cycle. A symbol word or a
 strobe presented in that cycle is handled as at any later time (a strobe is then held pending
 until the clear is done), and an AXI address is accepted as soon as its ready is high.
 
@@ -372,12 +373,16 @@ Table access
 ------------
 
 Both tables are 256 entries of 64 bits in single-port SRAM. A 64-bit entry is written in two
-steps. A write to the low word (``+0``) is held in a staging register and always answers OKAY.
+steps. A write to the low word (``+0``) is held in a staging register and answers OKAY.
 A write to the high word (``+4``) writes the high word and the staged low word together into the
 entry, and it is the write that the table rule judges. One staging register serves both tables
 and the entry index of a low-word write is not kept, so you must write the low word and then the
-high word of the same entry. A core reset clears the staging register. A read of either word
-reads the table itself, not the staging register.
+high word of the same entry. The staged word stays until the next low-word write, so a second
+high-word write without a new low word writes the same low word. A core reset empties the
+staging register. A high-word write that finds it empty is answered with SLVERR and has no
+effect. That answer is not a refusal by the table rule, so ``REFUSED_COUNT`` and
+``WRITE_REFUSED`` do not change. A read of either word reads the table itself, not the staging
+register.
 
 The sequencer has priority on each table, and it reads a table for at most eight ``clk`` cycles
 in a row. An AXI access to a table waits for a cycle in which the sequencer does not read that
