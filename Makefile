@@ -33,7 +33,7 @@ SHELL := /bin/bash
 .DELETE_ON_ERROR:
 .PHONY: all part top ci ci-cases ci-part-gpl ci-function ci-xcheck ci-floorplan ci-scan ci-early kit clean-part clean-top FORCE \
   part-synth part-floorplan part-scan part-pdn part-gpl part-place part-abstract \
-  top-synth top-floorplan top-scan top-pdn top-gpl top-place scan-sim
+  top-synth top-floorplan top-scan top-pdn top-gpl top-place scan-sim scan-final chains-final
 
 KIT := $(addprefix flow/kit/,cells.tcl clock_cells.tcl rc.tcl tracks.tcl) $(wildcard flow/regen_part/rc.tcl flow/regen_top/rc.tcl)
 LIBRARY := flow/lib/flow.tcl flow/lib/kit.tcl flow/lib/place.tcl
@@ -206,6 +206,10 @@ $(BUILD)/$(1)/final.stamp: $(BUILD)/$(1)/sized.odb flow/stages/final.tcl flow/st
 $(BUILD)/$(1)/final.gds: $(BUILD)/$(1)/final.stamp
 	$$(call openroad,$(1),final,$(2))
 $(BUILD)/$(1)/final.odb $(BUILD)/$(1)/final.spef: $(BUILD)/$(1)/final.gds
+
+$(BUILD)/$(1)/final.v: $(BUILD)/$(1)/final.gds flow/stages/netlist.tcl $(if $(3),$(PART)/final_scan_lengths.txt)
+	$$(call openroad,$(1),netlist,$(2),_final)
+$(BUILD)/$(1)/final_scan_lengths.txt: $(BUILD)/$(1)/final.v
 endef
 
 PART_FINAL_VIEWS := $(PART)/regen_part.lef $(PART)/regen_part_slow.lib $(PART)/regen_part_fast.lib $(PART)/regen_part_slow.latency
@@ -244,10 +248,18 @@ top-gpl: $(TOP)/global_place.odb
 top-place: $(TOP)/placed_timing.rpt
 top: top-place
 
-# Scan shift simulation of the placed netlists
+# Scan shift simulation of the placed and the final netlists
 scan-sim: $(PART)/placed.v $(TOP)/placed.v
-	scripts/scan_shift_sim.sh regen_part $(BUILD)
-	scripts/scan_shift_sim.sh regen_top $(BUILD)
+	scripts/scan_shift_sim.sh regen_part $(BUILD) placed
+	scripts/scan_shift_sim.sh regen_top $(BUILD) placed
+scan-final: $(PART)/final.v $(TOP)/final.v
+	scripts/scan_shift_sim.sh regen_part $(BUILD) final
+	scripts/scan_shift_sim.sh regen_top $(BUILD) final
+
+# Floorplan, scan chain and layer targets of the final databases
+chains-final: $(PART)/final.gds $(TOP)/final.gds
+	FLOW_LEVEL=regen_part CHECK_ODB=$(PART)/final.odb openroad -no_init -no_splash -exit scripts/check_floorplan.tcl
+	FLOW_LEVEL=regen_top CHECK_ODB=$(TOP)/final.odb CHECK_BLOCK_ODB=$(PART)/final.odb openroad -no_init -no_splash -exit scripts/check_floorplan.tcl
 
 # Own sign-off scripts on the routed levels
 # They read what the flow and the sign-off runs left in build/ and start no
@@ -343,7 +355,7 @@ signoff-part: part-final
 signoff-top: top-final signoff-part
 	signoff run signoff/regen_top.toml --out $(SIGNOFF_OUT)/regen_top
 signoff: signoff-part signoff-top
-	$(MAKE) -k flat-timing layer-rc stage-margins idle-power ir-budget ci-scan ci-xcheck ci-floorplan
+	$(MAKE) -k flat-timing layer-rc stage-margins idle-power ir-budget scan-final chains-final ci-xcheck ci-floorplan
 
 # Global-route congestion pictures of both levels (pictures, not checks)
 .PHONY: congestion
@@ -379,7 +391,7 @@ ci-early: $(PART)/placed.odb $(PART)/early/regen_part_typ.lib $(PART)/early/rege
 	signoff run signoff/regen_top.toml --early $(TOP)/synth.v -D part_views=$(PART)/early --out $(CI)/regen_top.early
 
 ci-scan: $(PART)/placed.v
-	scripts/scan_shift_sim.sh regen_part $(BUILD)
+	scripts/scan_shift_sim.sh regen_part $(BUILD) placed
 
 ci-cases:
 	tests/cases/layer_rc/run.sh

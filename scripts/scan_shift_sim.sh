@@ -1,5 +1,5 @@
 #!/usr/bin/env bash
-# Scan shift simulation of a placed netlist
+# Scan shift simulation of a placed or final netlist
 set -euo pipefail
 
 fail() {
@@ -12,6 +12,7 @@ step() {
 
 level=${1:-}
 build=${2:-build}
+stage=${3:-placed}
 threads=${SCAN_SIM_THREADS:-4}
 root=$(cd "$(dirname "$0")/.." && pwd)
 kit=${PDK_ROOT:-}/ihp-sg13g2/libs.ref
@@ -21,26 +22,31 @@ for tool in yosys verilator timeout make; do
   command -v $tool > /dev/null || fail "$tool is not installed"
 done
 [[ -n ${PDK_ROOT:-} ]] || fail "PDK_ROOT is not set"
+usage="usage: scripts/scan_shift_sim.sh regen_part|regen_top [build folder] [placed|final]"
+case $stage in
+  placed) lengths=$build/$level/scan_lengths.txt ;;
+  final) lengths=$build/$level/final_scan_lengths.txt ;;
+  *) fail "$usage" ;;
+esac
 case $level in
   regen_part)
     chains=2
-    netlists=("${SCAN_SIM_NETLIST:-$build/regen_part/placed.v}")
+    netlists=("$build/regen_part/$stage.v")
     ;;
   regen_top)
     chains=8
-    netlists=("${SCAN_SIM_NETLIST:-$build/regen_top/placed.v}" "$build/regen_part/placed.v")
+    netlists=("$build/regen_top/$stage.v" "$build/regen_part/$stage.v")
     ;;
   *)
-    fail "usage: scripts/scan_shift_sim.sh regen_part|regen_top [build folder]"
+    fail "$usage"
     ;;
 esac
-lengths=$build/$level/scan_lengths.txt
 cell_liberty=$kit/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
 bench=("$root/tests/scan/scan_shift_driver.sv" "$root/tests/scan/${level}_scan_tb.sv" "$root/tests/scan/sg13g2_slgcp_1.v")
 for file in "${netlists[@]}" "$lengths" "$cell_liberty" "${bench[@]}"; do
   [[ -s $file ]] || fail "$file is missing or empty"
 done
-work=$build/scan_sim/$level
+work=$build/scan_sim/${level}_$stage
 rm -rf "$work"
 mkdir -p "$work"
 
@@ -88,4 +94,4 @@ status=0
 timeout 1800 "$work/obj/V${level}_scan_tb" "${plusargs[@]}" 2>&1 | tee "$work/sim.log" || status=$?
 [[ $status == 0 ]] || fail "the simulation stopped with status $status"
 grep -q "^scan: PASS, $chains chains" "$work/sim.log" || fail "the simulation gave no verdict"
-step "PASS $level"
+step "PASS $level $stage"

@@ -31,8 +31,30 @@ if {$views eq "lef"} {
   if {[llength $layers] != 5} { error "flow: the grid occupies [llength $layers] of the layers Metal1 to Metal5" }
   set widened [regsub -all {(LAYER Metal[1-5] ;\n\s+RECT) +[0-9.]+ +[0-9.]+ +[0-9.]+ +[0-9.]+ ;} $obstructions "\\1  0 0 $width $height ;"]
   if {[regexp -all "RECT  0 0 $width $height ;" $widened] != 5} { error "flow: unexpected obstructions in the abstract" }
+  set text [string replace $text $start $end $widened]
+
+  # Give every input pin the smallest gate area of the production cells
+  # The abstract has no antenna values, so the top's antenna check and
+  # repair would not see the gate behind a partition input, and the top's
+  # wire into it could break the ratio unseen. Any production cell can sit
+  # behind a port, so the smallest gate stands for it.
+  set file [open [kit_cell_lef]]
+  set cell_lef [read $file]
+  close $file
+  set areas {}
+  foreach macro [lrange [split [string map [list "\nMACRO " \x01] $cell_lef] \x01] 1 end] {
+    if {[lindex [split $macro] 0] ni $production_cells} continue
+    foreach {-> area} [regexp -all -inline {ANTENNAGATEAREA ([0-9.]+)} $macro] { lappend areas $area }
+  }
+  if {[llength $areas] == 0} { error "flow: no gate areas found in [kit_cell_lef]" }
+  set gate_area [tcl::mathfunc::min {*}$areas]
+  set inputs [regsub -all {(\n  PIN \S+\n    DIRECTION INPUT ;\n)} $text \
+    "\\1    ANTENNAMODEL OXIDE1 ;\n    ANTENNAGATEAREA $gate_area ;\n" text]
+  if {$inputs == 0} { error "flow: the abstract has no input pins" }
+  log_step "gate area $gate_area um2 on $inputs input pins"
+
   set file [open $build/$design.tmp.lef w]
-  puts -nonewline $file [string replace $text $start $end $widened]
+  puts -nonewline $file $text
   close $file
   file rename -force $build/$design.tmp.lef $build/$design.lef
   log_step "wrote $design.lef"

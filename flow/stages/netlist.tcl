@@ -1,16 +1,19 @@
-# Placed netlist and scan chain lengths
+# Netlist and scan chain lengths
+# FLOW_CORNER is _final for the final database, else the placed one is read.
 source flow/lib/flow.tcl
-read_db $build/placed.odb
+set stage [expr {$::env(FLOW_CORNER) eq "_final" ? "final" : "placed"}]
+set lengths_name [expr {$stage eq "final" ? "final_scan_lengths.txt" : "scan_lengths.txt"}]
+read_db $build/$stage.odb
 set block [ord::get_db_block]
 
 # Write the netlist
-write_verilog $build/placed.v
-log_step "wrote placed.v"
+write_verilog $build/$stage.v
+log_step "wrote $stage.v"
 
 # Read the partition's chain lengths
 set block_lengths {}
 foreach name $blocks {
-  set file [open $::env(FLOW_BLOCKS)/$name/scan_lengths.txt]
+  set file [open $::env(FLOW_BLOCKS)/$name/$lengths_name]
   foreach line [split [string trim [read $file]] \n] {
     lassign $line index length
     dict set block_lengths $name $index $length
@@ -78,6 +81,6 @@ for {set index 0} {[$block findBTerm "scan_in\[$index\]"] ne "NULL"} {incr index
 }
 
 # Record the lengths
-set file [open $build/scan_lengths.txt w]
+set file [open $build/$lengths_name w]
 puts $file [join $lengths \n]
 close $file
