@@ -64,6 +64,7 @@ module regen_ctrl (
   logic        response_error;
   logic [31:0] response_data;
   logic        core_running;
+  logic        core_busy;
   logic        irq_level;
 
   logic        swap;
@@ -124,6 +125,7 @@ module regen_ctrl (
     .response_error(response_error),
     .response_data(response_data),
     .core_running(core_running),
+    .core_busy(core_busy),
     .irq_level(irq_level)
   );
 
@@ -139,6 +141,7 @@ module regen_ctrl (
     .response_error(response_error),
     .response_data(response_data),
     .core_running(core_running),
+    .core_busy(core_busy),
     .irq_level(irq_level),
     .clear_done(clear_done_status),
     .window_active(window_active),

@@ -32,6 +32,7 @@ module regen_ctrl_axi (
   input  logic        response_error,
   input  logic [31:0] response_data,
   input  logic        core_running,
+  input  logic        core_busy,
   input  logic        irq_level
 );
 
@@ -40,13 +41,16 @@ module regen_ctrl_axi (
 
   logic        port_open;
   logic        core_open;
+  logic        core_closing;
   logic        write_address_full;
   logic [15:0] write_address;
   logic        write_data_full;
   logic [31:0] write_data;
   logic        write_strobe_full;
+  logic        write_stale;
   logic        read_address_full;
   logic [15:0] read_address;
+  logic        read_stale;
   logic        prefer_read;
 
   logic        write_pending;
@@ -72,19 +76,23 @@ module regen_ctrl_axi (
   assign s_axi_awready = core_open & ~write_address_full;
   assign s_axi_wready = port_open & ~write_data_full;
   assign s_axi_arready = core_open & ~read_address_full;
+  assign core_closing = core_open & ~core_idle_n;
 
   // Choose the next access
+  // An access that the core took before an AXI reset can still be running with no request, so a
+  // new one waits for the core to go idle rather than for the acknowledge to fall.
   assign write_pending = write_address_full & write_data_full & ~s_axi_bvalid;
   assign read_pending = read_address_full & ~s_axi_rvalid;
-  assign start_write = ~request & ~acknowledge & write_pending & (~read_pending | ~prefer_read);
-  assign start_read = ~request & ~acknowledge & read_pending & ~start_write;
-  assign issue = core_running & (start_read | (start_write & write_strobe_full));
+  assign start_write = ~request & ~core_busy & write_pending & (~read_pending | ~prefer_read);
+  assign start_read = ~request & ~core_busy & read_pending & ~start_write;
+  assign issue = core_running & ((start_read & ~read_stale)
+                              | (start_write & write_strobe_full & ~write_stale));
 
   // Finish the access in flight
   assign complete = request & acknowledge;
   assign abandon = request & ~acknowledge & ~core_running;
 
-  // Answer locally on partial strobes or a core in reset
+  // Answer locally on partial strobes, a stale address or a core in reset
   assign write_finish = (start_write & ~issue) | ((complete | abandon) & request_write);
   assign write_error = (start_write & ~issue) | abandon | response_error;
   assign read_finish = (start_read & ~issue) | ((complete | abandon) & ~request_write);
@@ -127,6 +135,30 @@ module regen_ctrl_axi (
         read_address <= s_axi_araddr;
       end else if (s_axi_rvalid & s_axi_rready) begin
         read_address_full <= 1'b0;
+      end
+    end
+  end
+
+  // Mark the addresses taken before a core reset
+  // An access that waits past the core reset must not reach the core when it leaves reset. A
+  // write is accepted with its address, so this holds however late its data comes. A read held
+  // before the closing edge is always settled within the shortest core reset, so only a read
+  // taken on that edge is marked.
+  always_ff @(posedge axi_clk or negedge axi_reset_n) begin
+    if (!axi_reset_n) begin
+      write_stale <= 1'b0;
+      read_stale <= 1'b0;
+    end else begin
+      if (s_axi_bvalid & s_axi_bready) begin
+        write_stale <= 1'b0;
+      end else if (core_closing & (write_address_full | s_axi_awvalid)) begin
+        write_stale <= 1'b1;
+      end
+
+      if (s_axi_rvalid & s_axi_rready) begin
+        read_stale <= 1'b0;
+      end else if (core_closing & s_axi_arvalid) begin
+        read_stale <= 1'b1;
       end
     end
   end

@@ -12,6 +12,7 @@ module regen_ctrl_regs (
   output logic        response_error,
   output logic [31:0] response_data,
   output logic        core_running,
+  output logic        core_busy,
   output logic        irq_level,
 
   input  logic        clear_done,
@@ -79,6 +80,7 @@ module regen_ctrl_regs (
   logic          access_high;
   logic [31:0]   access_data;
   logic [31:0]   staging;
+  logic          staged;
   logic [1:0]    table_wait;
 
   logic          request_seen;
@@ -126,8 +128,10 @@ module regen_ctrl_regs (
     end else if (table_space) begin
       if (!request_write) begin
         request_kind = KIND_TABLE_READ;
-      end else if (request_address[2]) begin
+      end else if (request_address[2] && staged) begin
         request_kind = KIND_TABLE_WRITE;
+      end else if (request_address[2]) begin
+        request_kind = KIND_ERROR;
       end else begin
         request_kind = KIND_STAGING;
       end
@@ -258,10 +262,17 @@ module regen_ctrl_regs (
       response_error <= 1'b0;
       response_data <= '0;
       core_running <= 1'b0;
+      core_busy <= 1'b0;
       irq_level <= 1'b0;
     end else begin
       core_running <= 1'b1;
       irq_level <= |(irq_status & irq_enable);
+
+      if (access_start) begin
+        core_busy <= 1'b1;
+      end else if (access_state == ACCESS_RELEASE) begin
+        core_busy <= 1'b0;
+      end
 
       if (answer) begin
         acknowledge <= 1'b1;
@@ -288,6 +299,7 @@ module regen_ctrl_regs (
       irq_enable <= '0;
       path_count <= '0;
       staging <= '0;
+      staged <= 1'b0;
     end else begin
       if (register_write_commit && access_register == INDEX_IRQ_ENABLE) begin
         irq_enable <= access_data[4:0];
@@ -299,6 +311,7 @@ module regen_ctrl_regs (
 
       if (staging_commit) begin
         staging <= access_data;
+        staged <= 1'b1;
       end
     end
   end
