@@ -139,8 +139,9 @@ its clock, and a third stage delays the domain's reset by one more edge. A domai
 just after the third edge after its pin falls and leaves it on the third edge after its pin rises.
 The clocks must run while a reset is applied. The block needs no order between the two pins. You
 can reset either domain alone, and at power-up you can assert both and release them in either
-order. Until the core leaves reset the AXI port accepts no address. After ``rst_n`` rises the
-partitions clear the chip buffer for 512 ``clk`` cycles, and ``STATUS.CLEAR_DONE`` is then set.
+order. Until the core leaves reset the AXI port accepts no address. The partitions then clear the
+chip buffer, and ``STATUS.CLEAR_DONE`` is set on the 517th ``clk`` edge after the core leaves
+reset.
 
 An AXI reset of 4 ``axi_clk`` cycles is enough at any time, and an access presented in the
 first cycle after it is carried out. The interface page gives the outcome of every access in

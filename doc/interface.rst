@@ -7,9 +7,6 @@ port and the symbol stream. A pulse on ``win_strobe`` starts the window. The eng
 tap-weighted chips of every path-antenna stream into a chip buffer of two antennas by 2,048
 chips, and it drains the finished window on the canceller stream while the next window runs.
 
-The RTL that this page describes is frozen at commit ``a2e3ee1``. A later change to it needs a
-reason from a report, a review or a failing test.
-
 This page gives every port, register, field and rule that you need to drive the engine and to
 check it. Numbers are decimal unless written with ``0x``. Signed values are two's complement.
 
@@ -57,10 +54,11 @@ What each reset does:
        reset. The window in progress, the drain, the pending strobes and the symbol load are
        abandoned. A drain cut short ends without ``cnc_last`` and its remaining words are
        lost. ``sym_ready`` and ``cnc_valid`` are low. AXI accesses are answered as described
-       below. When ``rst_n`` rises the four partitions clear the whole chip buffer (512
-       cycles) before ``STATUS.CLEAR_DONE`` is set. Table and symbol buffer contents are not
-       cleared, but the symbol load and the staging register are empty, so a high-word write
-       is answered with SLVERR until a low word is written again (see *Table access*).
+       below. When the core leaves reset the four partitions clear the whole chip buffer, and
+       ``STATUS.CLEAR_DONE`` is set on the 517th ``clk`` edge after the edge where the core
+       leaves reset. Table and symbol buffer contents are not cleared, but the symbol load and
+       the staging register are empty, so a high-word write is answered with SLVERR until a
+       low word is written again (see *Table access*).
    * - ``axi_rst_n`` low, ``rst_n`` high
      - The AXI slave and ``irq`` return to idle (``irq`` low, every ready and valid low). The
        core keeps running: windows, drains, strobes and registers are unaffected. An access
@@ -79,13 +77,16 @@ The core carries out an AXI access only on a ``clk`` edge that falls between two
 edges, and only up to the second ``clk`` edge after ``rst_n`` falls. An access that it has
 carried out by then is answered as usual. Every other access that the slave has accepted is
 answered with SLVERR and has no effect. A write is accepted with its address, so a write whose
-address was accepted before the core reset is answered with SLVERR wherever its data arrives. ``AWREADY`` and ``ARREADY`` fall on the ``axi_clk``
-edge at or after the edge where the core enters reset and rise again on the ``axi_clk`` edge at
-or after the edge where it leaves reset. An address can still be accepted on the edge where
-they fall, and it is answered with SLVERR. An OKAY response always means that the access took
-effect, and SLVERR that it had none. You cannot place an access against the reset, so an
-access in flight can get either answer. Read the response, and repeat an access answered with
-SLVERR once the core is out of reset, writing both words of a table entry again.
+address was accepted before the core reset is answered with SLVERR wherever its data arrives.
+``AWREADY`` and ``ARREADY`` fall on the ``axi_clk`` edge at or after the edge where the core
+enters reset and rise again on the ``axi_clk`` edge at or after the edge where it leaves reset.
+An address can still be accepted on the edge where they fall, and it is answered with SLVERR.
+``WREADY`` stays high while the core is in reset, so write data can be taken then. It waits in
+the slave for its address, which is accepted once the core is out of reset. An OKAY response
+always means that the access took effect, and SLVERR that it had none. You cannot place an
+access against the reset, so an access in flight can get either answer. Read the response, and
+repeat an access answered with SLVERR once the core is out of reset, writing both words of a
+table entry again.
 
 The slave passes an access to the core on an ``axi_clk`` edge up to the second after
 ``axi_rst_n`` falls. The response of every access in flight at an AXI reset is lost, so after
@@ -284,12 +285,16 @@ SLVERR by the AXI slave itself and never reaches the core.
      - ``SEQ_POSITION``
      - RO
      - 0
-     - Bits 8:0. Index of the next path entry that the running window will read
+     - Bits 8:0. Index of the next path entry that the running window will read. After the
+       window's last context read it holds the window's count until the next swap. It stays 0
+       through a window with a count of zero.
    * - ``0x0018``
      - ``CONTEXT_GUARD``
      - RO
      - 0
-     - Bits 8:0. Lowest context index that the running window may still read
+     - Bits 8:0. Lowest context index that the running window may still read. After the
+       window's last context read it holds 256 until the next swap. It stays 0 through a window
+       with a count of zero.
    * - ``0x001C``
      - ``BUSY_CYCLES``
      - RO
@@ -446,9 +451,12 @@ The engine has two halves of the symbol buffer and two halves of the chip buffer
 window one symbol half is read by the lanes while the other is loaded from ``sym_``, and one
 chip half accumulates while the other is drained. The swap exchanges both pairs.
 
-Every strobe is counted in ``PENDING_STROBES`` (a strobe that finds the count at 15 is lost
-and only sets ``OVERRUN``). The engine serves one pending strobe with a swap as soon as every
-condition below holds:
+Each ``clk`` edge that samples ``win_strobe`` high gives one strobe, so a pulse that is high on
+two edges gives two strobes. A strobe is counted in ``PENDING_STROBES`` on the edge after the one
+that samples it, unless it is served on that edge. The count that a strobe finds is the one
+before the edge, also on the edge of a swap. A strobe that finds the count at 15 is therefore
+lost and only sets ``OVERRUN``, even when a swap takes place on the same edge. The engine serves
+one pending strobe with a swap as soon as every condition below holds:
 
 1. no window is running,
 2. the drain started at the previous swap has finished,
@@ -493,13 +501,17 @@ A window covers chip positions p = 0 to 2,303 of each user. Position p = 256 + n
 n, so the 256 positions before the window serve paths with a delay. A channel with spreading
 factor SF has symbol s = floor(p / SF) at position p, and that symbol is bit (s mod 64) of word
 ``base + floor(s / 64)``, where ``base`` is the channel's symbol base. A channel therefore needs
-ceil(2304 / SF / 64) words (18 at SF 2, 1 at SF 64 and above).
+ceil(2304 / SF / 64) words (18 at SF 2, 1 at SF 64 and above). The word address wraps from 511
+to 0.
+
+A word of a symbol buffer half keeps its value until a load writes it again. A window whose load
+is shorter than its channels' words therefore reads the words of earlier loads beyond it.
 
 A strobe that waits only for the load (rule 4) is served on the edge after the transfer that
 completes it. Since ``sym_ready`` is low from that transfer to the swap, no word meets such a
 swap. A word can meet a swap only when the window that swaps in has a count of zero and does not
-wait for its load. The swap then drops the words loaded so far, and a word transferred on the
-edge of the swap is word 0 of the new load. Send a window's words only after the swap of the
+wait for its load. The swap then ends the load without completing it, and a word transferred on
+the edge of the swap is word 0 of the new load. Send a window's words only after the swap of the
 window before it, or a zero-count swap can drop them.
 
 Table formats
@@ -643,6 +655,23 @@ antenna 1 chips 0 to 2,047. ``cnc_last`` is high on the last word only. Each wor
 the chip buffer once it has been read, so the half is zero when ``DRAIN_DONE`` is set.
 ``cnc_valid`` can fall between words. ``cnc_ready`` may be held low for any time, and a long
 stall makes the next swaps wait (rule 2 above).
+
+The drain starts at the swap, on whose edge ``DRAIN_ACTIVE`` rises. Its ``clk`` edges are
+counted from the swap and from the transfer of the last word.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Event
+     - ``clk`` edge
+   * - ``cnc_valid`` rises with the first word
+     - 8th after the swap
+   * - First word transferred, with ``cnc_ready`` high
+     - 9th after the swap
+   * - ``DRAIN_ACTIVE`` falls and ``DRAIN_DONE`` is set
+     - 2nd after the last word's transfer
+   * - Earliest swap of a strobe that waits for the drain
+     - 3rd after the last word's transfer
 
 A drain never meets the updates of a window or the clear after ``rst_n`` in its half. The next
 window that accumulates in a half swaps in only once that half's drain has finished, and no
