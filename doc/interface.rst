@@ -233,11 +233,35 @@ Top-level ports
      - Scan chains
 
 The AXI port follows AXI4-Lite with 32-bit data. ``AWPROT`` and ``ARPROT`` are not present. The
-slave accepts one write and one read at a time, and when both wait they take turns. An access
-takes at least three ``axi_clk`` cycles from its address to its response, and a table access
-can also wait while the sequencer reads that table. A transfer on a stream port takes place on a
-rising edge of ``clk`` where valid and ready are both high. A stream source must keep valid and
-data stable until the transfer.
+slave accepts one write and one read at a time, and when both wait they take turns. ``BVALID``
+or ``RVALID`` rises at the earliest on the ``axi_clk`` edge after the last handshake of the
+access. The table gives the ``axi_clk`` cycles from that handshake to the edge where the response
+rises. The longest figures include the wait for the sequencer, which reads a table for at most
+eight ``clk`` cycles in a row. An access that waits for its turn behind an access of the other
+direction also waits for that access to be answered.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Access
+     - Sequencer idle
+     - Longest
+   * - Register access, low-word table write, or an access that the register map answers with
+       SLVERR
+     - 3
+     - 3
+   * - High-word table write
+     - 3
+     - 7
+   * - Table read
+     - 5
+     - 9
+   * - Write with a byte strobe other than ``0xF``
+     - 1
+     - 1
+
+A transfer on a stream port takes place on a rising edge of ``clk`` where valid and ready are
+both high. A stream source must keep valid and data stable until the transfer.
 
 Register map
 ------------
@@ -384,7 +408,7 @@ entry, and it is the write that the table rule judges. One staging register serv
 and the entry index of a low-word write is not kept, so you must write the low word and then the
 high word of the same entry. The staged word stays until the next low-word write, so a second
 high-word write without a new low word writes the same low word. A core reset empties the
-staging register. A high-word write that finds it empty is answered with SLVERR and has no
+staging register, and a high-word write that finds it empty is answered with SLVERR and has no
 effect. That answer is not a refusal by the table rule, so ``REFUSED_COUNT`` and
 ``WRITE_REFUSED`` do not change. A read of either word reads the table itself, not the staging
 register.
