@@ -94,7 +94,8 @@ the reset you must read back or repeat every access that had not been answered, 
 words of a table entry again if either word was in flight. An access that the core took can
 still be waiting for the tables when the AXI domain leaves reset. The core carries it out and
 gives it no answer, and the slave passes no new access to the core until the core has finished
-the old one, so the first access after the reset can take longer than usual.
+the old one, so the first access after an AXI reset can be answered up to 2 ``axi_clk`` cycles
+later than the table below gives.
 
 The first cycle after a reset ends is an ordinary cycle. A symbol word or a
 strobe presented in that cycle is handled as at any later time (a strobe is then held pending
