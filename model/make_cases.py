@@ -280,6 +280,18 @@ def case_axi_reset():
     run.window(count)
     run.window(count)
     run.window(0)
+
+    # Four users of eight channels each, so that the sequencer reads the context table in runs of
+    # eight cycles while the AXI resets are placed against it
+    run.next_context = 0
+    run.symbol_words = 0
+    for k in range(4):
+        channels = [(run.rng.randint(40, 90), 16 * c + k + 1, 256, c % 2) for c in range(8)]
+        base = run.user(channels)
+        run.path[k] = model.path_entry(base, k % 2, run.rng.randint(0, 255), run.tap(), run.tap(), 11)
+    run.params = [len(run.windows)]
+    assert run.window(4)["saturation"] == model.SAT_CLEAR
+    run.window(0)
     return run
 
 

@@ -219,8 +219,10 @@ module regen_tb;
     return (!rst_n && core_low_edges >= 3) || (rst_n && core_high_edges < 3);
   endfunction
 
+  // An address can still be taken on the first axi_clk edge at or after the edge where the core
+  // enters reset, which is the fourth edge after the pin falls when the third is not an axi_clk edge
   function automatic bit core_accepting_blocked();
-    return (!rst_n && core_low_edges >= 3) || (rst_n && core_high_edges < 2);
+    return (!rst_n && core_low_edges >= 4) || (rst_n && core_high_edges < 2);
   endfunction
 
   function automatic bit axi_in_reset();
@@ -528,6 +530,152 @@ module regen_tb;
       end
       clk_wait(8);
     end
+  endtask
+
+  //------------------------------------------------------------------
+  // Accesses on chosen edges
+  //------------------------------------------------------------------
+
+  // These drive the pins themselves, so that each handshake lands on a planned axi_clk edge
+  // whatever a reset does around it. An edge is named by the value of cycle after it, and a valid
+  // rises half a clk cycle after the axi_clk edge before the one it is meant for.
+  task automatic timed_write(input logic [15:0] address, input logic [31:0] data, input longint address_edge,
+                             input longint data_edge, output int response, output longint address_taken,
+                             output longint data_taken);
+    bit aw_fire;
+    bit w_fire;
+    bit b_fire;
+    bit aw_done;
+    bit w_done;
+    int cycles;
+    write_busy = 1;
+    response = LOST;
+    address_taken = -1;
+    data_taken = -1;
+    aw_fire = 1'b0;
+    w_fire = 1'b0;
+    b_fire = 1'b0;
+    aw_done = 1'b0;
+    w_done = 1'b0;
+    cycles = 0;
+    forever begin
+      axi_drive();
+      if (aw_fire) begin
+        aw_done = 1'b1;
+        s_axi_awvalid = 1'b0;
+      end
+      if (w_fire) begin
+        w_done = 1'b1;
+        s_axi_wvalid = 1'b0;
+      end
+      if (b_fire || axi_abort) break;
+      if (!aw_done && cycle + 2 >= address_edge) begin
+        s_axi_awaddr = address;
+        s_axi_awvalid = 1'b1;
+      end
+      if (!w_done && cycle + 2 >= data_edge) begin
+        s_axi_wdata = data;
+        s_axi_wstrb = 4'hF;
+        s_axi_wvalid = 1'b1;
+      end
+      s_axi_bready = 1'b1;
+      axi_settle();
+      if (axi_abort) break;
+      if (s_axi_bvalid && !(aw_done && w_done))
+        fail($sformatf("write 0x%04h: BVALID before address and data", address));
+      aw_fire = s_axi_awvalid && s_axi_awready;
+      w_fire = s_axi_wvalid && s_axi_wready;
+      b_fire = s_axi_bvalid && aw_done && w_done;
+      if (aw_fire) address_taken = cycle + 1;
+      if (w_fire) data_taken = cycle + 1;
+      if (b_fire) response = int'(s_axi_bresp);
+      cycles++;
+      if (cycles > AXI_TIMEOUT) begin
+        fail($sformatf("write 0x%04h: no response after %0d axi_clk cycles", address, AXI_TIMEOUT));
+        break;
+      end
+    end
+    s_axi_awvalid = 1'b0;
+    s_axi_wvalid = 1'b0;
+    s_axi_bready = 1'b0;
+    write_busy = 0;
+  endtask
+
+  task automatic timed_read(input logic [15:0] address, input longint address_edge, output logic [31:0] data,
+                            output int response, output longint address_taken);
+    bit ar_fire;
+    bit r_fire;
+    bit ar_done;
+    int cycles;
+    read_busy = 1;
+    response = LOST;
+    data = '0;
+    address_taken = -1;
+    ar_fire = 1'b0;
+    r_fire = 1'b0;
+    ar_done = 1'b0;
+    cycles = 0;
+    forever begin
+      axi_drive();
+      if (ar_fire) begin
+        ar_done = 1'b1;
+        s_axi_arvalid = 1'b0;
+      end
+      if (r_fire || axi_abort) break;
+      if (!ar_done && cycle + 2 >= address_edge) begin
+        s_axi_araddr = address;
+        s_axi_arvalid = 1'b1;
+      end
+      s_axi_rready = 1'b1;
+      axi_settle();
+      if (axi_abort) break;
+      if (s_axi_rvalid && !ar_done) fail($sformatf("read 0x%04h: RVALID before the address", address));
+      ar_fire = s_axi_arvalid && s_axi_arready;
+      r_fire = s_axi_rvalid && ar_done;
+      if (ar_fire) address_taken = cycle + 1;
+      if (r_fire) begin
+        data = s_axi_rdata;
+        response = int'(s_axi_rresp);
+      end
+      cycles++;
+      if (cycles > AXI_TIMEOUT) begin
+        fail($sformatf("read 0x%04h: no response after %0d axi_clk cycles", address, AXI_TIMEOUT));
+        break;
+      end
+    end
+    s_axi_arvalid = 1'b0;
+    s_axi_rready = 1'b0;
+    read_busy = 0;
+  endtask
+
+  // Wait for the falling edge of clk after a given edge
+  task automatic wait_edge(input longint target, input string what);
+    while (cycle < target) @(negedge clk);
+    if (cycle != target)
+      fail($sformatf("%s planned after edge %0d, bench late by %0d edges", what, target, cycle - target));
+  endtask
+
+  // Hold rst_n low from after fall_edge for a number of clk cycles
+  task automatic core_reset_pulse(input longint fall_edge, input int low_cycles);
+    wait_edge(fall_edge, "rst_n fall");
+    drain_abandon = 1'b1;
+    rst_n = 1'b0;
+    clk_wait(low_cycles);
+    rst_n = 1'b1;
+    reset_release_cycle = cycle;
+    windows_swapped = 0;
+    strobes_sent = 0;
+    sym_quiet = 1'b0;
+  endtask
+
+  // Hold axi_rst_n low from after fall_edge for a number of axi_clk cycles
+  task automatic axi_reset_pulse(input longint fall_edge, input int low_cycles);
+    wait_edge(fall_edge, "axi_rst_n fall");
+    axi_abort = 1'b1;
+    axi_rst_n = 1'b0;
+    clk_wait(2 * low_cycles);
+    axi_rst_n = 1'b1;
+    axi_abort = 1'b0;
   endtask
 
   //------------------------------------------------------------------
@@ -926,9 +1074,17 @@ module regen_tb;
     logic [63:0] entry;
     int entry_index;
     logic [63:0] new_entry;
+    logic [63:0] staged_entry;
     start_engine();
     entry_index = int'(parameter_memory[0]);
     new_entry = {parameter_memory[2], parameter_memory[1]};
+
+    // Nothing is staged after the reset at power-up
+    read_entry(2, entry_index, entry);
+    expect_write(table_address(2, entry_index) + 16'd4, new_entry[63:32], SLVERR);
+    read_entry(2, entry_index, staged_entry);
+    if (staged_entry != entry)
+      fail($sformatf("high word before any low word changed the entry to 0x%016h", staged_entry));
     write_entry(2, entry_index, 64'h0);
     ready_mode = READY_RANDOM;
     play_window(0);
@@ -1038,7 +1194,175 @@ module regen_tb;
       play_window(9 + 3 * lag);
     end
     play_window(16);
+    wait_drains();
+
+    // Writes whose address is accepted up to the fall of AWREADY and whose data comes later
+    note("writes across core resets, address before the reset, data during, right after and long after");
+    write_across_reset(CONTEXT_TABLE, 89, 1, 4, 3, 9);
+    write_across_reset(CONTEXT_TABLE, 90, 1, 4, -1, 79);
+    write_across_reset(2, 201, 1, 5, 3, 5);
+    write_across_reset(CONTEXT_TABLE, 91, 1, 7, 3, 81);
+    write_across_reset(2, 202, 1, 6, -5, 3);
+    write_across_reset(CONTEXT_TABLE, 92, 0, 4, 4, 8);
+    write_across_reset(2, 203, 0, 6, 2, 4);
+    write_across_reset(CONTEXT_TABLE, 93, 0, 5, -2, 60);
+    write_across_reset(2, 204, 0, 4, 0, 2);
+    write_across_reset(CONTEXT_TABLE, 94, 1, 4, -3, -1);
+
+    // Reads accepted up to the fall of ARREADY
+    note("reads across core resets");
+    for (int offset = -1; offset <= 3; offset += 2) read_across_reset(1, offset);
+    for (int offset = 0; offset <= 4; offset += 2) read_across_reset(0, offset);
+
+    // Staged low word lost to a core reset of 4 to 7 cycles
+    note("high-word writes after a core reset emptied the staging register");
+    for (int low_cycles = 4; low_cycles <= 7; low_cycles++)
+      staging_across_reset(low_cycles % 2 == 0 ? CONTEXT_TABLE : 2, 210 + low_cycles, low_cycles);
     finish_test();
+  endtask
+
+  // Table entry values with the reserved bits of both tables clear
+  function automatic logic [63:0] test_entry(input int seed);
+    logic [63:0] mixed;
+    mixed = 64'(seed + 1) * 64'h9E37_79B9_7F4A_7C15;
+    return {19'd0, mixed[44:0]};
+  endfunction
+
+  function automatic string response_text(input int response);
+    if (response == OKAY) return "OKAY";
+    if (response == SLVERR) return "SLVERR";
+    if (response == LOST) return "no response";
+    return $sformatf("response %0d", response);
+  endfunction
+
+  // Edge named from the fall of rst_n
+  function automatic string from_fall(input longint target, input longint fall);
+    if (target < 0) return "no edge";
+    if (target >= fall) return $sformatf("R+%0d", target - fall);
+    return $sformatf("R-%0d", fall - target);
+  endfunction
+
+  // Write a high word across a core reset, with rst_n falling after edge R = E + 8 + phase for an
+  // axi_clk edge E, so phase 1 puts the fall of AWREADY on R + 3 and phase 0 on R + 4. The address
+  // and data handshakes are planned at R + address_offset and R + data_offset. A write that the
+  // core cannot have carried out by R + 2 must be answered SLVERR and leave the entry as it was.
+  task automatic write_across_reset(input int kind, input int index, input int phase, input int low_cycles,
+                                    input int address_offset, input int data_offset);
+    logic [63:0] old_value;
+    logic [63:0] value;
+    logic [63:0] entry;
+    longint fall;
+    longint address_taken;
+    longint data_taken;
+    int response;
+    bit late;
+    old_value = test_entry(4 * index);
+    value = index == 89 ? 64'h0000_0383_48DE_2DC8 : test_entry(4 * index + 1);
+    write_entry(kind, index, old_value);
+    expect_write(table_address(kind, index), value[31:0], OKAY);
+    axi_drive();
+    fall = cycle + 8 + phase;
+    fork
+      core_reset_pulse(fall, low_cycles);
+      timed_write(table_address(kind, index) + 16'd4, value[63:32], fall + address_offset, fall + data_offset,
+                  response, address_taken, data_taken);
+    join
+    late = address_offset >= 2 || data_offset >= 2 || data_taken - fall >= 2;
+    note($sformatf("high word 0x%04h: rst_n low %0d cycles after edge R, address on %s, data on %s, %s",
+                   table_address(kind, index) + 16'd4, low_cycles, from_fall(address_taken, fall),
+                   from_fall(data_taken, fall), response_text(response)));
+    if (address_taken != fall + address_offset)
+      fail($sformatf("write address planned on edge %s accepted on %s", from_fall(fall + address_offset, fall),
+                     from_fall(address_taken, fall)));
+    if (response != OKAY && response != SLVERR) fail($sformatf("write across the core reset: response %0d", response));
+    if (late && response != SLVERR)
+      fail($sformatf("write with its address on %s and data on %s answered OKAY, expected SLVERR",
+                     from_fall(address_taken, fall), from_fall(data_taken, fall)));
+
+    // Read back once the core is out of reset, then write both words again
+    read_entry(kind, index, entry);
+    if (response == SLVERR && entry != old_value)
+      fail($sformatf("write answered SLVERR, but entry %0d reads 0x%016h, expected 0x%016h", index, entry, old_value));
+    if (response == OKAY && entry != value)
+      fail($sformatf("write answered OKAY, but entry %0d reads 0x%016h, expected 0x%016h", index, entry, value));
+    write_entry(kind, index, value);
+    read_entry(kind, index, entry);
+    if (entry != value) fail($sformatf("entry %0d written again reads 0x%016h, expected 0x%016h", index, entry, value));
+  endtask
+
+  // Read IRQ_ENABLE across a core reset, placed as in write_across_reset. A read answered OKAY
+  // must return the value from before the reset, and one accepted from R + 2 on must get SLVERR.
+  task automatic read_across_reset(input int phase, input int address_offset);
+    logic [31:0] data;
+    longint fall;
+    longint address_taken;
+    int response;
+    expect_write(IRQ_ENABLE_ADDRESS, 32'h15, OKAY);
+    axi_drive();
+    fall = cycle + 8 + phase;
+    fork
+      core_reset_pulse(fall, 4);
+      timed_read(IRQ_ENABLE_ADDRESS, fall + address_offset, data, response, address_taken);
+    join
+    note($sformatf("read of IRQ_ENABLE: address on %s, %s, data 0x%08h", from_fall(address_taken, fall),
+                   response_text(response), data));
+    if (address_taken != fall + address_offset)
+      fail($sformatf("read address planned on edge %s accepted on %s", from_fall(fall + address_offset, fall),
+                     from_fall(address_taken, fall)));
+    if (response == SLVERR && data != 0) fail($sformatf("read answered SLVERR with data 0x%08h", data));
+    else if (response == OKAY && address_offset >= 2)
+      fail($sformatf("read with its address on %s answered OKAY, expected SLVERR", from_fall(address_taken, fall)));
+    else if (response == OKAY && data != 32'h15)
+      fail($sformatf("read answered OKAY with 0x%08h, not the value from before the reset", data));
+    else if (response != OKAY && response != SLVERR)
+      fail($sformatf("read across the core reset: response %0d", response));
+    check_read(IRQ_ENABLE_ADDRESS, 0, "IRQ_ENABLE after the core reset");
+  endtask
+
+  // Low word staged, core reset, then the high word alone
+  task automatic staging_across_reset(input int kind, input int index, input int low_cycles);
+    logic [63:0] old_value;
+    logic [63:0] value;
+    logic [63:0] entry;
+    logic [31:0] later;
+    logic [31:0] refused;
+    logic [31:0] status;
+    logic [31:0] again;
+    old_value = test_entry(4 * index + 2);
+    value = test_entry(4 * index + 3);
+    later = value[63:32] ^ 32'h0000_5A5A;
+    write_entry(kind, index, old_value);
+    expect_write(table_address(kind, index), value[31:0], OKAY);
+    clk_drive();
+    drain_abandon = 1'b1;
+    rst_n = 1'b0;
+    clk_wait(low_cycles);
+    rst_n = 1'b1;
+    reset_release_cycle = cycle;
+    windows_swapped = 0;
+    strobes_sent = 0;
+    note($sformatf("rst_n low %0d cycles after a low-word write to 0x%04h", low_cycles, table_address(kind, index)));
+    expect_read(REFUSED_COUNT_ADDRESS, refused);
+    expect_read(IRQ_STATUS_ADDRESS, status);
+    expect_write(table_address(kind, index) + 16'd4, value[63:32], SLVERR);
+    read_entry(kind, index, entry);
+    if (entry != old_value)
+      fail($sformatf("high word with the staging register empty: entry %0d reads 0x%016h, expected 0x%016h", index,
+                     entry, old_value));
+    check_read(REFUSED_COUNT_ADDRESS, refused, "REFUSED_COUNT after a high word with the staging register empty");
+    expect_read(IRQ_STATUS_ADDRESS, again);
+    if (again[WRITE_REFUSED] != status[WRITE_REFUSED])
+      fail("WRITE_REFUSED changed by a high word with the staging register empty");
+
+    // Both words again, then a second high word on the same staged low word
+    write_entry(kind, index, value);
+    read_entry(kind, index, entry);
+    if (entry != value) fail($sformatf("entry %0d written again reads 0x%016h, expected 0x%016h", index, entry, value));
+    expect_write(table_address(kind, index) + 16'd4, later, OKAY);
+    read_entry(kind, index, entry);
+    if (entry != {later, value[31:0]})
+      fail($sformatf("second high word: entry %0d reads 0x%016h, expected 0x%016h", index, entry,
+                     {later, value[31:0]}));
   endtask
 
   // Strobe with rst_n falling lag cycles after win_strobe rises, abandoning the drain that it starts
@@ -1071,10 +1395,17 @@ module regen_tb;
   endtask
 
   // AXI reset in mid-traffic while the core runs on
+  localparam logic [63:0] OWN_ENTRY = 64'h0000_0ABC_1234_5678;
+
+  // The sequencer starts the sweep window's streams 22 cycles apart, so the old accesses take
+  // every offset over one such period
+  localparam int SEQUENCER_PERIOD = 22;
+
   task automatic run_axi_reset();
     logic [31:0] status;
     logic [63:0] entry;
     logic [63:0] new_entry;
+    int sweep_window;
     start_engine();
     expect_write(IRQ_ENABLE_ADDRESS, 32'h3, OKAY);
     write_entry(2, 200, 64'h0);
@@ -1124,7 +1455,90 @@ module regen_tb;
     read_entry(2, 200, entry);
     if (entry != 64'h0 && entry != new_entry) fail($sformatf("entry written across axi_rst_n reads 0x%016h", entry));
     note($sformatf("write that crossed axi_rst_n %s the core", entry == new_entry ? "reached" : "did not reach"));
+
+    // Four-cycle AXI resets placed against the sequencer's context reads
+    sweep_window = int'(parameter_memory[0]);
+    load_tables(sweep_window);
+    write_entry(CONTEXT_TABLE, 254, OWN_ENTRY);
+    for (int offset = 0; offset < SEQUENCER_PERIOD; offset++) begin
+      for (int lag = 2; lag <= 6; lag += 2) axi_reset_try(sweep_window, offset, lag, 1'b0, 1'b0);
+      axi_reset_try(sweep_window, offset, 4, 1'b1, offset == SEQUENCER_PERIOD - 1);
+    end
+    finish_window(sweep_window);
+    play_window(sweep_window + 1);
     finish_test();
+  endtask
+
+  // One try: a window of four users with eight channels each swaps in, a write of IRQ_ENABLE and a
+  // read of context entry 1 are handshaken offset edges after the edge that samples win_strobe,
+  // and axi_rst_n falls lag edges later for exactly 4 axi_clk cycles. An access presented in the
+  // first axi_clk cycle after the domain leaves reset must be carried out and answered with its
+  // own response. The core is reset before each try, which also ends the window of the last one.
+  task automatic axi_reset_try(input int w, input int offset, input int lag, input bit new_write, input bit keep);
+    logic [31:0] data;
+    longint strobe_edge;
+    longint old_edge;
+    longint first_edge;
+    longint write_taken;
+    longint data_taken;
+    longint read_taken;
+    longint new_taken;
+    int write_response;
+    int read_response;
+    int response;
+    reset_core($sformatf("try with the old accesses %0d edges after the strobe, axi_rst_n %0d edges after them",
+                         offset, lag));
+    expect_write(PATH_COUNT_ADDRESS, 32'(window_count(w)), OKAY);
+    send_symbols(w, 0);
+
+    // Read last, so that the slave's turns pass the write of the pair first and the read
+    // reaches the core only on the second axi_clk edge after axi_rst_n falls
+    expect_read(STATUS_ADDRESS, data);
+
+    // Place the strobe so that the old accesses fall on an axi_clk edge
+    axi_drive();
+    strobe_edge = cycle + 4 + (offset % 2);
+    old_edge = strobe_edge + offset;
+    first_edge = old_edge + lag + 16;
+    if (keep) begin
+      window_strobe_cycle[w] = strobe_edge;
+      drain_queue.push_back(window_slot(w));
+      slot_deviated[window_slot(w)] = 1'b0;
+      slot_saturation[window_slot(w)] = window_saturation(w);
+    end
+    fork
+      begin
+        wait_edge(strobe_edge - 1, "win_strobe");
+        win_strobe = 1'b1;
+        strobe_cycle = strobe_edge;
+        strobes_sent++;
+        clk_drive();
+        win_strobe = 1'b0;
+        sym_quiet = 1'b0;
+      end
+      timed_write(IRQ_ENABLE_ADDRESS, 32'h0A, old_edge, old_edge, write_response, write_taken, data_taken);
+      timed_read(CONTEXT_ADDRESS + 16'd8, old_edge, data, read_response, read_taken);
+      axi_reset_pulse(old_edge + lag, 4);
+    join
+    if (write_taken != old_edge || read_taken != old_edge)
+      fail($sformatf("old accesses planned on edge %0d handshaken on %0d and %0d", old_edge, write_taken, read_taken));
+
+    // First axi_clk cycle after the AXI domain leaves reset
+    if (new_write) begin
+      timed_write(IRQ_ENABLE_ADDRESS, 32'h05, first_edge, first_edge, response, new_taken, data_taken);
+      note($sformatf("write presented on edge %0d, address taken on %0d, %s", first_edge, new_taken,
+                     response_text(response)));
+      if (response != OKAY) fail($sformatf("write in the first cycle after the AXI reset: %s", response_text(response)));
+      check_read(IRQ_ENABLE_ADDRESS, 32'h05, "IRQ_ENABLE written in the first cycle after the AXI reset");
+    end else begin
+      timed_read(CONTEXT_ADDRESS + 16'(8 * 254), first_edge, data, response, new_taken);
+      note($sformatf("read presented on edge %0d, address taken on %0d, %s, data 0x%08h", first_edge, new_taken,
+                     response_text(response), data));
+      if (response != OKAY || data != OWN_ENTRY[31:0])
+        fail($sformatf("read of context entry 254 in the first cycle after the AXI reset: %s with 0x%08h, expected 0x%08h",
+                       response_text(response), data, OWN_ENTRY[31:0]));
+    end
+    wait_swap(1, 20000);
   endtask
 
   // Overruns: strobe before window done, during a canceller stall, pending strobes, during the symbol load
