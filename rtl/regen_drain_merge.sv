@@ -155,6 +155,19 @@ module regen_drain_merge (
     end
   end
 
+  // Check that each partition ends on its own last word, from the end of the first reset on
+  // In a gate-level run from a random start the synchronized reset is undefined for the first
+  // edges, so a failure before the first reset has ended is excused by the assertion in the else
+  // branch. The flag is a string that an assertion sets when the reset rises, because synthesis
+  // reads neither, while a new logic signal, even an unused one, changes the mapped netlist.
+  string reset_done = "";
+
+  reset_release : assert property (@(posedge rst_n) 1'b1) reset_done = "yes";
+
+  partition_last_word : assert property (@(posedge drain_clk) disable iff (!rst_n)
+    !push || (hold_last[source] == ((word_count[11:3] == 9'h1FF) && word_count[0])))
+    else partition_last_word_early : assert (reset_done == "");
+
   // Canceller register with a skid entry, as cnc_ready is not registered
   logic        extra_valid;
   logic [31:0] extra_data;

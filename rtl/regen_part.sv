@@ -31,6 +31,7 @@ module regen_part
 );
 
   localparam int ADDRESS_WIDTH = PAIR_WIDTH + 1;
+  localparam int WRITE_LIMIT_EDGES = 6;
 
   // The flow stitches the scan chains
   assign scan_out = 2'b00;
@@ -247,5 +248,49 @@ module regen_part
       ctl_sat <= |half_saturated;
     end
   end
+
+  // Checks from the end of the first reset on
+  // In a gate-level run from a random start the reset from the top's synchronizer is undefined for
+  // the first edges, so a check that fails before the first reset has ended is excused by the
+  // assertion in its else branch. The flag is a string that an assertion sets when the reset
+  // rises, because synthesis reads neither, while a new logic signal, even an unused one,
+  // changes the mapped netlist.
+  string reset_done = "";
+
+  reset_release : assert property (@(posedge rst_n) 1'b1) reset_done = "yes";
+
+  // Every update is written within the limit from the pins, unless a reset comes in between.
+  // The halves' write ports are read by name, as a connection would change the netlist.
+  localparam int LOOKBACK = WRITE_LIMIT_EDGES - 1;
+
+  let pin_tag = {1'b1, upd_antenna, upd_pair};
+  let half0_tag = {u_half0.write_enable, u_half0.write_address};
+  let half1_tag = {u_half1.write_enable, u_half1.write_address};
+
+  write_latency : assert property (@(posedge clk) disable iff (!rst_n)
+    !($past(upd_valid, LOOKBACK) && $past(rst_n, 1) && $past(rst_n, 2) && $past(rst_n, 3) && $past(rst_n, 4)
+      && $past(rst_n, 5))
+    || ($past(pin_tag, LOOKBACK) == ($past(upd_half, LOOKBACK) ? half1_tag : half0_tag))
+    || ($past(pin_tag, LOOKBACK) == ($past(upd_half, LOOKBACK) ? $past(half1_tag, 1) : $past(half0_tag, 1)))
+    || ($past(pin_tag, LOOKBACK) == ($past(upd_half, LOOKBACK) ? $past(half1_tag, 2) : $past(half0_tag, 2)))
+    || ($past(pin_tag, LOOKBACK) == ($past(upd_half, LOOKBACK) ? $past(half1_tag, 3) : $past(half0_tag, 3)))
+    || ($past(pin_tag, LOOKBACK) == ($past(upd_half, LOOKBACK) ? $past(half1_tag, 4) : $past(half0_tag, 4))))
+    else write_latency_early : assert (reset_done == "");
+
+  // The top waits for the clear
+  update_after_clear : assert property (@(posedge clk) disable iff (!rst_n)
+    !upd_valid || ctl_clear_done)
+    else update_after_clear_early : assert (reset_done == "");
+  drain_after_clear : assert property (@(posedge clk) disable iff (!rst_n)
+    !ctl_drain_start || ctl_clear_done)
+    else drain_after_clear_early : assert (reset_done == "");
+
+  // One drain at a time, never on the half that accumulates
+  drain_start_alone : assert property (@(posedge clk) disable iff (!rst_n)
+    !ctl_drain_start || !(port_drain_start || drain_running || ctl_drain_done))
+    else drain_start_alone_early : assert (reset_done == "");
+  update_beside_drain : assert property (@(posedge clk) disable iff (!rst_n)
+    !(upd_valid && drain_running) || (upd_half != drain_half))
+    else update_beside_drain_early : assert (reset_done == "");
 
 endmodule

@@ -117,4 +117,17 @@ module regen_repair (
 
   assign busy = request || skid_valid;
 
+  // Check that a stream ends on destination pair 1023, from the end of the first reset on
+  // In a gate-level run from a random start the synchronized reset is undefined for the first
+  // edges, so a failure before the first reset has ended is excused by the assertion in the else
+  // branch. The flag is a string that an assertion sets when the reset rises, because synthesis
+  // reads neither, while a new logic signal, even an unused one, changes the mapped netlist.
+  string reset_done = "";
+
+  reset_release : assert property (@(posedge rst_n) 1'b1) reset_done = "yes";
+
+  last_pair_count : assert property (@(posedge clk) disable iff (!rst_n)
+    !(accept && in_last) || (produce_pair == 10'd1023))
+    else last_pair_count_early : assert (reset_done == "");
+
 endmodule
