@@ -47,6 +47,42 @@ These checks run in every run once the first reset has acted:
   ``BUSY_CYCLES`` lies between the peak-rate bound (256 cycles a stream) and the cycles since the
   window's strobe.
 
+The RTL holds assertions of its own, which run in every run of the testbench as well:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 22 50
+
+   * - Assertion
+     - Module
+     - Checks
+   * - ``write_latency``
+     - ``regen_part``
+     - Every update is written into its half within six edges of the ``upd_`` pins, unless a
+       reset comes in between.
+   * - ``update_after_clear``, ``drain_after_clear``
+     - ``regen_part``
+     - The top sends no update and no drain start before ``ctl_clear_done``.
+   * - ``drain_start_alone``
+     - ``regen_part``
+     - The top sends no drain start from a drain start up to and including the cycle of
+       ``ctl_drain_done``.
+   * - ``update_beside_drain``
+     - ``regen_part``
+     - The top sends no update to the half that is being drained.
+   * - ``partition_last_word``
+     - ``regen_drain_merge``
+     - Each partition marks its own last word, and only that word, with ``drn_last``.
+   * - ``last_pair_count``
+     - ``regen_repair``
+     - Every lane stream ends on destination pair 1,023.
+
+A gate-level run from a random start leaves the synchronized reset undefined for its first
+edges, so each module records the first rise of its reset and excuses a failure before it. The
+record is a string set by an assertion, because synthesis reads neither, and the synthesized
+netlists are the same with and without these assertions. Each assertion was seen to fail on a
+mutated copy of the RTL.
+
 A watchdog ends every run with ``BENCH FAIL`` after 400,000 ``clk`` cycles (600,000 for
 ``edges``). Build once and run each test from the repository root:
 
@@ -100,13 +136,28 @@ Runs
        while updates stream into chip buffer half 0, and the next window in that half is
        drained and compared. Three more resets follow a strobe that starts a drain, with
        ``rst_n`` falling 0, 1 and 2 cycles after ``win_strobe`` rises, and after each of them
-       two windows run and the first is drained and compared.
-     - R3, reset rules
+       two windows run and the first is drained and compared. Ten high-word writes then cross
+       a reset of 4 to 7 cycles, in both ``axi_clk`` phases of the fall of ``rst_n``, with the
+       address up to the edge where ``AWREADY`` falls and the data during the reset, in the
+       first cycle after it or up to 81 edges later. Six reads of ``IRQ_ENABLE`` are accepted
+       around the fall of ``ARREADY``. A write or read that the core cannot have carried out
+       must get SLVERR, zero read data and no effect, and both words written again must work.
+       After a low-word write and a reset of 4 to 7 cycles, the high word alone must get
+       SLVERR with ``REFUSED_COUNT`` and ``WRITE_REFUSED`` unchanged, and a second high word
+       after both words must write the same staged low word. A high word before any low word
+       after power-up must get SLVERR.
+     - R3, reset rules, table access
    * - ``axi_reset``
      - ``axi_rst_n`` alone in mid-window and mid-drain, with a write and a read in flight and a
        strobe during the reset. Responses of the lost accesses must never appear, a read in the
        first cycle after the reset must work, ``IRQ_ENABLE`` must survive, and both windows
-       and drains must be unchanged.
+       and drains must be unchanged. Then 88 tries on a window of four users with eight
+       channels each, whose streams the sequencer starts 22 cycles apart: a write of
+       ``IRQ_ENABLE`` and a read of context entry 1 are handshaken 0 to 21 edges after the
+       strobe, ``axi_rst_n`` falls 2, 4 or 6 edges later for exactly 4 ``axi_clk`` cycles, and a
+       read of context entry 254 or a write of ``IRQ_ENABLE`` in the first ``axi_clk`` cycle
+       after the reset must be carried out and answered with its own response. A core reset
+       ends each try, and the last try's window is drained and compared.
      - reset rules
    * - ``overrun``
      - A strobe before window done, sixteen strobes during a 3,000-cycle canceller stall
@@ -150,18 +201,28 @@ Runs
        sequencer's reads, and compares them with the values written.
      - lane stream changes, table access
 
-The partition latency limit is shown by a formal proof (``make prove``) and is not checked
-here. The scan
-shift simulation covers R6.
+The partition latency limit is also shown for every update by a formal proof (``make prove``).
+The scan shift simulation covers R6.
 
 Results
 -------
 
 The runs below were made by the sign-off command's bench check (``signoff run
 signoff/regen_top.toml --only design,bench``), which builds the bench with Verilator 5.046 and
-runs it at ``+period_ns=8.6805`` with ``UPD_QUEUE_DEPTH`` at 4. All twelve runs passed, in 44 s
-including the build, and they pass in the partition's bench check too. The simulations
-themselves take under 4 s together.
+runs it at ``+period_ns=8.6805`` with ``UPD_QUEUE_DEPTH`` at 4. Ten of the twelve runs pass,
+and the same ten pass in the partition's bench check. The simulations take 4.7 s together, and
+the whole check 67 s with the build. No assertion fails in any run.
+
+``core_reset`` and ``axi_reset`` fail, because the control unit's answers around a reset do not
+yet follow *Clocks and resets* and *Table access*:
+
+- A high word after power-up, and a high word after a low word and a reset of 4 to 7 cycles, are
+  answered OKAY and store a low word of zero.
+- A write whose address is taken up to the fall of ``AWREADY`` and whose data comes after the
+  core leaves reset (5 of the 10 writes) is answered OKAY and stores a low word of zero.
+- With the old accesses 3 edges after the strobe and ``axi_rst_n`` falling 4 edges after them,
+  the read in the first cycle after the AXI reset returns the low word of context entry 1, and
+  the write in that cycle is answered OKAY but never carried out.
 
 The workload window takes 15,757 cycles from strobe to ``irq``, so the engine sustains 7.80 chip
 updates a cycle against the required 6.
@@ -253,7 +314,8 @@ of the top are held low by the same reset, so the flip-flop is low from that edg
      - The flag sends a slot with address 0 and no update down the pipeline after the reset,
        which writes zero to word 0 of half 0. The clear writes zero to the same word one cycle
        later, and nothing reads the chip buffer during the clear, because clear slots do not
-       read and the top sends no update or drain start before ``ctl_clear_done``.
+       read and the top sends no update or drain start before ``ctl_clear_done``
+       (``update_after_clear`` and ``drain_after_clear``).
    * - ``zero_done`` of the drain stuck at 1
      - survives, no output can change
      - A drain that issues its last read in cycle c sets the flag on edge c + 4, when the
@@ -266,8 +328,9 @@ of the top are held low by the same reset, so the flip-flop is low from that edg
        already 0 at every start. The top never starts a drain while one runs.
 
 The last two rest on the rule that the top sends no drain start while a drain runs or in the cycle
-of ``ctl_drain_done``. The drain sees the start one edge later, so the rule implies a weaker one at
-the drain's own ports, no ``start`` while ``running`` or ``done`` is high. ``make prove`` checks
+of ``ctl_drain_done``, which ``drain_start_alone`` checks in every run of the testbench. The drain
+sees the start one edge later, so the rule implies a weaker one at the drain's own ports, no
+``start`` while ``running`` or ``done`` is high. ``make prove`` checks
 both mutants with ``scripts/prove_drain_mutants.sh``, which runs SymbiYosys with ``abc pdr`` on the
 miter ``tests/formal/regen_part_drain_miter.sv``. The miter places ``regen_part_drain`` beside a
 mutated copy with the same inputs, holds the reset in the first cycle, assumes the weaker rule and
@@ -324,8 +387,13 @@ Where the specification leaves room, the testbench takes these readings:
   first edge after ``rst_n`` rises. *Pieris-REGEN interface* settles this in *Clocks and
   resets*.
 - An access that the AXI port accepted before the core reset may be answered OKAY (with its
-  effect) or SLVERR (without). *Pieris-REGEN interface* settles this in *Clocks and resets*,
-  which gives the last edge on which the core can carry it out.
+  effect) or SLVERR (without). One whose address or data is taken on or after the second
+  ``clk`` edge after ``rst_n`` falls cannot have been carried out, so it must get SLVERR.
+  *Pieris-REGEN interface* settles this in *Clocks and resets*, which gives the last edge on
+  which the core can carry it out.
+- The write data channel may accept data while the core is in reset. *Pieris-REGEN interface*
+  names only ``AWREADY`` and ``ARREADY`` as falling, so the testbench does not require a data
+  handshake on a planned edge.
 - A byte address that is not a multiple of 4 is not listed, so it gives SLVERR.
   *Pieris-REGEN interface* settles this in *Register map*.
 - A low-word table write with byte strobes other than ``0xF`` gives SLVERR and leaves the
