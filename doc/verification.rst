@@ -209,12 +209,12 @@ Results
 
 The runs below were made by the sign-off command's bench check (``signoff run
 signoff/regen_top.toml --only design,bench``), which builds the bench with Verilator 5.046 and
-runs it at ``+period_ns=8.6805`` with ``UPD_QUEUE_DEPTH`` at 4. Ten of the twelve runs pass,
-and the same ten pass in the partition's bench check. The simulations take 4.7 s together, and
-the whole check 67 s with the build. No assertion fails in any run.
+runs it at ``+period_ns=8.6805`` with ``UPD_QUEUE_DEPTH`` at 4. All twelve runs pass at commit
+``453d8d1``, and the same twelve pass in the partition's bench check. The simulations take
+about 4.7 s together. No assertion fails in any run.
 
-``core_reset`` and ``axi_reset`` fail, because the control unit's answers around a reset do not
-yet follow *Clocks and resets* and *Table access*:
+On the control unit as it was before commit ``d2f9245``, ``core_reset`` and ``axi_reset`` fail
+these checks, and they are kept as the tests of that change:
 
 - A high word after power-up, and a high word after a low word and a reset of 4 to 7 cycles, are
   answered OKAY and store a low word of zero.
