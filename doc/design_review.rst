@@ -59,7 +59,8 @@ in :doc:`verification`.
      - serious
      - While ``test_mode`` is high each reset synchronizer drives its reset from the pin. The
        partition gets ``rst_n``, ``scan_en`` and ``test_mode`` unregistered.
-     - scan shift simulation ``make scan-sim``
+     - scan shift simulation of both final netlists (``make scan-final``, run by ``make
+       signoff``)
    * - R7
      - A 13-bit chip times a 12-bit tap with a shift below 10 wrapped before the 16-bit sum
        saturated.

@@ -176,8 +176,9 @@ Chains   Partition chains                     Flip-flops a chain  Lockup latches
 For shift, hold ``test_mode``, ``scan_en`` and both reset pins high, and run ``clk`` and
 ``axi_clk`` at 25 MHz (40 ns). ``test_mode`` opens each clock gate and bypasses the reset
 synchronizers. ``regen_top_shift.sdc`` gives ``scan_in`` and ``scan_out`` 12.0 ns, 30% of the
-shift period. ``make scan-sim`` shifts a pattern through each chain of the placed netlists and
-checks that it comes out after exactly the chain length. In functional use tie ``scan_en`` and
+shift period. ``make scan-final``, one of the checks that ``make signoff`` runs, shifts a
+pattern through each chain of both levels' final netlists and checks that it comes out after
+exactly the chain length. ``make scan-sim`` does the same on the placed netlists. In functional use tie ``scan_en`` and
 ``test_mode`` low.
 
 ``scan_en`` and ``test_mode`` are constants in each mode, so no path from them is timed. Change

@@ -287,9 +287,11 @@ launching register is low).
        of the top's own registers
      - 2
 
-``make scan-sim`` shifts an alternating pattern that changes phase partway through every chain
-of the placed netlists in mode ``shift`` and checks that it comes out after exactly the chain
-length that the database gives.
+``make scan-final`` shifts an alternating pattern that changes phase partway through every chain
+of both levels' final netlists in mode ``shift`` and checks that it comes out after exactly the
+chain length traced in the final database. ``make signoff`` runs it, with the chain check of
+both final databases (``make chains-final``). ``make scan-sim`` does the same on the placed
+netlists.
 
 Sizes
 -----
