@@ -21,7 +21,7 @@ east, each pair against the spine's edges, the top's logic in the channels betwe
 | --- | --- | --- | --- |
 | Core clock | 115.2 MHz (8.6805 ns), setup at 1.08 V, 125 C, 5% OCV, 0.26 ns uncertainty | `regen_part` setup slack +0.511 ns; `regen_top` +0.057 ns (the partitions timed by their Liberty views); both signed off; the release run's top (commit `d2107a6`) **misses** by 0.0006 ns on one endpoint (`signoff run --release`) | release-1.0 partition (route-8's databases to the byte), route-16 top, release-1.0 top |
 | Sustained rate | at least 6 chip updates a cycle over 60 streams | 7.80 (122,880 updates in 15,757 cycles), `UPD_QUEUE_DEPTH` 4 | bench `workload`, commit `8a550f8` |
-| Write latency | at most 6 edges from the `upd_` pins | 5, for every update | formal proof, `make prove` |
+| Write latency | at most 6 edges from the `upd_` pins | 5, for every update | formal proof (`make prove`), and the `write_latency` assertion in every bench run at commit `c13581a` |
 | Cells | about 15,000 a partition and 15,000 of the top's own | 10,995 in the partition (the sign-off count) and 40,067 at the top without buffers and ties, after synthesis | route-5, placement-2 |
 | Placed cells | about 75,000 | about 118,700 before the top's clock tree (4 x 14,366 and 61,263) | release-1.0 |
 | SRAMs | 20 | 20 | synthesis |
@@ -123,19 +123,25 @@ every open item with its figures.
 
 ## RTL freeze
 
-The RTL was last changed at commit `91c6895`, for the reason that route-10's top sign-off report
-gave: its `rtl` check found 1,128 registers differing from the RTL, all through each lane's
-`active[0]`, a register without reset whose only loaded value was 1, which synthesis folded to
-the constant. Channel 0 is now the constant 1 in the RTL too; the bench, coverage and mutation
-checks pass on it. The change before it, at commit `a2e3ee1`, was for route-7's setup miss on
-the lanes' fetch-address path (about 30 logic levels): each lane keeps the fetch address of
-every channel in a register, so the request path only selects it.
-The update queues stay away from their partitions' port corners without an RTL change (the
-median of each queue's cells lies 558 to 1,279 um from its partition's `upd_valid` pin, Manhattan),
-because the paths into the `upd_` pins keep at least 5.274 ns of setup slack (the plan's floorplan
-section; release run after the clock tree, placement estimate). An AXI reset shorter than 5 `axi_clk` cycles has a host rule in `doc/interface.rst`
-instead of an RTL change. Any later RTL change needs a reason from a report, a review or a
-failing test, named in its commit.
+The RTL was last changed at commit `d2f9245`, for three faults of the control unit around a
+reset of one domain, each shown by a failing bench case that is kept (`core_reset` and
+`axi_reset`). A write whose address came before a core reset was carried out once the core was
+back, with the staging register emptied by the reset, and answered OKAY. A high-word write after
+a core reset stored a low word of zero behind an OKAY. After an AXI reset of 4 cycles the first
+access could take the response of an access that the core had taken before the reset, and was
+never carried out. The slave now answers every access accepted before a core reset with SLVERR,
+a high-word write that finds the staging register empty gets SLVERR, and no new access reaches
+the core until it has finished the old one; the host rule for short AXI resets is gone. Commit
+`49d148c` puts back the partition's latency and obligation assertions and the drain merge's and
+re-pairing's last-word checks, held off until the first reset has ended, with the synthesized
+netlists of both levels unchanged.
+
+Before that the RTL changed at commit `91c6895` (route-10's `rtl` check found each lane's
+`active[0]` folded to a constant by synthesis) and at commit `a2e3ee1` (route-7's setup miss on
+the lanes' fetch-address path). The update queues stay away from their partitions' port corners
+without an RTL change, because the paths into the `upd_` pins keep at least 5.274 ns of setup
+slack (the plan's floorplan section). Any later RTL change needs a reason from a report, a
+review or a failing test, named in its commit.
 
 ## Using the repository
 
@@ -154,7 +160,9 @@ simulation, the fixed-input cases of the own layer RC, stage margin and IR budge
 the formal proofs (`make prove`: the partition's write latency and the two drain mutants that
 cannot change an output). `make part top` builds both levels through placement, `make all-final`
 takes both on to GDS, `make signoff` runs the sign-off command on both levels and then the
-project's own scripts (`flat-timing`, `layer-rc`, `stage-margins`, `idle-power`, `ir-budget`),
+project's own scripts (`flat-timing`, `layer-rc`, `stage-margins`, `idle-power`, `ir-budget`,
+`scan-final`, the scan shift simulation of both final netlists, `chains-final`, the chain check
+of both final databases, and the four-state reset and floorplan checks),
 and `make views` writes the hand-off views of both levels (`make check-views` checks them).
 `make signoff` runs the levels one after the other, since the Makefile holds `.NOTPARALLEL`
 (`-j2` changes nothing). The release
