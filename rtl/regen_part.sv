@@ -263,18 +263,24 @@ module regen_part
   // The halves' write ports are read by name, as a connection would change the netlist.
   localparam int LOOKBACK = WRITE_LIMIT_EDGES - 1;
 
-  let pin_tag = {1'b1, upd_antenna, upd_pair};
-  let half0_tag = {u_half0.write_enable, u_half0.write_address};
-  let half1_tag = {u_half1.write_enable, u_half1.write_address};
-
   write_latency : assert property (@(posedge clk) disable iff (!rst_n)
     !($past(upd_valid, LOOKBACK) && $past(rst_n, 1) && $past(rst_n, 2) && $past(rst_n, 3) && $past(rst_n, 4)
       && $past(rst_n, 5))
-    || ($past(pin_tag, LOOKBACK) == ($past(upd_half, LOOKBACK) ? half1_tag : half0_tag))
-    || ($past(pin_tag, LOOKBACK) == ($past(upd_half, LOOKBACK) ? $past(half1_tag, 1) : $past(half0_tag, 1)))
-    || ($past(pin_tag, LOOKBACK) == ($past(upd_half, LOOKBACK) ? $past(half1_tag, 2) : $past(half0_tag, 2)))
-    || ($past(pin_tag, LOOKBACK) == ($past(upd_half, LOOKBACK) ? $past(half1_tag, 3) : $past(half0_tag, 3)))
-    || ($past(pin_tag, LOOKBACK) == ($past(upd_half, LOOKBACK) ? $past(half1_tag, 4) : $past(half0_tag, 4))))
+    || ($past({1'b1, upd_antenna, upd_pair}, LOOKBACK)
+        == ($past(upd_half, LOOKBACK) ? {u_half1.write_enable, u_half1.write_address}
+                                      : {u_half0.write_enable, u_half0.write_address}))
+    || ($past({1'b1, upd_antenna, upd_pair}, LOOKBACK)
+        == ($past(upd_half, LOOKBACK) ? $past({u_half1.write_enable, u_half1.write_address}, 1)
+                                      : $past({u_half0.write_enable, u_half0.write_address}, 1)))
+    || ($past({1'b1, upd_antenna, upd_pair}, LOOKBACK)
+        == ($past(upd_half, LOOKBACK) ? $past({u_half1.write_enable, u_half1.write_address}, 2)
+                                      : $past({u_half0.write_enable, u_half0.write_address}, 2)))
+    || ($past({1'b1, upd_antenna, upd_pair}, LOOKBACK)
+        == ($past(upd_half, LOOKBACK) ? $past({u_half1.write_enable, u_half1.write_address}, 3)
+                                      : $past({u_half0.write_enable, u_half0.write_address}, 3)))
+    || ($past({1'b1, upd_antenna, upd_pair}, LOOKBACK)
+        == ($past(upd_half, LOOKBACK) ? $past({u_half1.write_enable, u_half1.write_address}, 4)
+                                      : $past({u_half0.write_enable, u_half0.write_address}, 4))))
     else write_latency_early : assert (reset_done == "");
 
   // The top waits for the clear
