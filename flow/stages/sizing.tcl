@@ -183,12 +183,57 @@ proc corner_spef {name corner factor} {
   file rename -force $file.tmp $file
   return $file
 }
+# Size up the drivers of nets that miss a slew limit at the corners
+# The ECO's sizing takes a driver at most to four times its own size, and
+# route-17's top kept a sg13g2_buf_4 that drove 2.4 mm of wire (0.48 pF) to
+# loads across the die at 1.35 ns against 1.0 ns at sign-off. The driver of
+# each net that still misses a limit of the constraints or the Liberty with
+# the corners' extraction loaded takes the largest size of its cell, and
+# the check is repeated, since a larger driver loads the net before it.
+proc upsize_corner_slew_drivers {name} {
+  set names {}
+  foreach inst [$::block getInsts] { dict set names [string map {\\ {}} [$inst getName]] $inst }
+  set sized {}
+  for {set pass 1} {$pass <= 4} {incr pass} {
+    set file $::build/${name}_corner_slews_$pass.rpt
+    report_check_types -max_slew -violators > $file
+    set stream [open $file]
+    set lines [split [read $stream] \n]
+    close $stream
+    set drivers {}
+    foreach line $lines {
+      if {![regexp {^(\S+)/([^/\s]+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+ \(VIOLATED\)$} $line -> inst_name term_name]} continue
+      if {![dict exists $names $inst_name]} { error "flow: no instance $inst_name in $file" }
+      set driver [driver_of [[[dict get $names $inst_name] findITerm $term_name] getNet]]
+      if {$driver eq "" || $driver in $drivers} continue
+      lappend drivers $driver
+    }
+    set grown 0
+    foreach driver $drivers {
+      if {![regexp {^(sg13g2_\w+)_([0-9]+)$} [[$driver getMaster] getName] -> family size]} continue
+      foreach larger {16 8 4 2} {
+        set master [[ord::get_db] findMaster ${family}_$larger]
+        if {$larger > $size && $master ne "NULL" && "${family}_$larger" ni $::dont_use_cells} break
+        set master NULL
+      }
+      if {$master eq "NULL"} continue
+      log_step "[$driver getName]: [[$driver getMaster] getName] to [$master getName] for its slew at the corners"
+      $driver swapMaster $master
+      lappend sized [$driver getName]
+      incr grown
+    }
+    if {$grown == 0} break
+  }
+  log_step "[llength [lsort -unique $sized]] drivers sized up for slew at the corners"
+}
+
 proc repair_sign_off_timing {name setup_margin hold_margin} {
   repair_timing -hold -hold_margin $hold_margin
   report_extracted ${name}_nominal
   foreach {corner factor} $::sizing_corner_factors {
     read_spef -corner $corner [corner_spef $name $corner $factor]
   }
+  upsize_corner_slew_drivers $name
   repair_timing -setup -setup_margin $setup_margin -skip_pin_swap
   repair_timing -hold -hold_margin $hold_margin
   report_extracted ${name}_corners
