@@ -391,9 +391,9 @@ Where the specification leaves room, the testbench takes these readings:
   ``clk`` edge after ``rst_n`` falls cannot have been carried out, so it must get SLVERR.
   *Pieris-REGEN interface* settles this in *Clocks and resets*, which gives the last edge on
   which the core can carry it out.
-- The write data channel may accept data while the core is in reset. *Pieris-REGEN interface*
-  names only ``AWREADY`` and ``ARREADY`` as falling, so the testbench does not require a data
-  handshake on a planned edge.
+- The write data channel accepts data while the core is in reset, as *Clocks and resets* says.
+  The testbench checks the outcome of such a write but does not require its data handshake on a
+  planned edge.
 - A byte address that is not a multiple of 4 is not listed, so it gives SLVERR.
   *Pieris-REGEN interface* settles this in *Register map*.
 - A low-word table write with byte strobes other than ``0xF`` gives SLVERR and leaves the
@@ -404,3 +404,9 @@ Where the specification leaves room, the testbench takes these readings:
 
 The testbench does not try to set and clear an ``IRQ_STATUS`` bit in the same cycle, nor does it
 drive ``REFUSED_COUNT`` to saturation.
+
+The AXI slave marks a held read for SLVERR only when it is taken on the edge where ``ARREADY``
+falls for a core reset, since a read taken earlier is passed to the core or answered within the
+shortest core reset that the interface page allows (4 ``clk`` cycles). A shorter core reset
+could let such a read reach the core after the reset. Every core reset in the testbench lasts
+at least 4 cycles, so no run shows this.
