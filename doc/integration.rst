@@ -167,9 +167,9 @@ reset synchronizers.
 =======  ===================================  ==================  ================
 Chains   Partition chains                     Flip-flops a chain  Lockup latches
 =======  ===================================  ==================  ================
-0 to 3   chains 0 and 1 of ``u_part0``, then  1,817               one, on chain 3
+0 to 3   chains 0 and 1 of ``u_part0``, then  1,853               one, on chain 3
          of ``u_part1``
-4 to 7   chains 0 and 1 of ``u_part2``, then  1,816               one, on chain 4
+4 to 7   chains 0 and 1 of ``u_part2``, then  1,853               one, on chain 4
          of ``u_part3``
 =======  ===================================  ==================  ================
 

@@ -283,8 +283,7 @@ launching register is low).
      - none
    * - ``regen_top``
      - 8
-     - 1,817 (chains 0 to 3) and 1,816 (chains 4 to 7), each a partition chain and a segment
-       of the top's own registers
+     - 1,853 in each (route-17), a partition chain and a segment of the top's own registers
      - 2
 
 ``make scan-final`` shifts an alternating pattern that changes phase partway through every chain
