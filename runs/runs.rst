@@ -558,3 +558,47 @@ and DRC figures exist only from the stages that produce them.
      - 0
      -
      - :doc:`release-1.0`
+   * - route-17
+     - ``a4e291e`` to ``8bb9bfa``, fresh clone, make
+     - ``regen_part``
+     - clean build on another machine, every database the same to the byte as route-16's; ``make -j2 signoff``: SIGNOFF PASS, and SIGNOFF PASS with ``--release``; views pass ``check_views.py``
+     - +0.511
+     - 0
+     - +0.040 (fast)
+     -
+     - 0
+     - 211,365
+     - :doc:`route-17`
+   * - route-17
+     - ``d2f9245``, make
+     - ``regen_top``
+     - detailed route of the changed control unit's top, 0 markers; ECO (two rounds, 54 minutes at 12 threads) and the sizing stage with its repair at the scaled corners
+     - +0.365 (extracted, nominal), +0.120 (scaled corners)
+     - 0
+     - +0.060 (extracted)
+     - 0 at global route
+     - 0 router markers
+     -
+     - :doc:`route-17`
+   * - route-17
+     - ``fdb30bb``, make
+     - ``regen_top``
+     - sign-off figure checks with ``--record`` on the first final database: electrical fails, 11 pins of one 2.4 mm net at 1.347 ns against 1.0 ns; setup and hold pass
+     - +0.297
+     - 0
+     - +0.068 (fast)
+     -
+     - not run
+     - 1,327,359
+     - :doc:`route-17`
+   * - route-17
+     - ``8bb9bfa``, make
+     - ``regen_top``
+     - sizing stage again with the corner slew step (``2602e14``), final stage, ``make -j2 signoff``: SIGNOFF PASS (31 checks), DRC and LVS clean; flat timing passes; the strict antenna probe marks three partition inputs over 220
+     - +0.285
+     - 0
+     - +0.068 (fast)
+     -
+     - 0
+     - 1,327,373
+     - :doc:`route-17`
