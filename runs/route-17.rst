@@ -219,7 +219,8 @@ Own checks
 - ``make scan-final``: the shift simulation passes through both chains of the partition's final
   netlist (577 and 576 flip-flops) and all eight chains of the top's final netlist with the
   partitions' (1,853 flip-flops each, lockup latches on chains 3 and 4). ``make chains-final``
-  passes on both final databases. Both were first run by hand on the same databases at 04:00.
+  passes on both final databases. Both were also run by hand on the same databases at 04:00,
+  with the same result.
 - ``scripts/layer_rc.sh``: the partition fails on Metal2 capacitance (+5.4%), as in every run
   since route-8. The make recipe stops at that failure, so the top's reading was taken by hand
   with the same script: Metal2 +2.3%, Metal3 +3.4%, Metal4 -3.8%, Metal5 -10.8% (fails), R
@@ -238,6 +239,10 @@ Own checks
 - ``scripts/idle_power.sh final``: idle standard-cell power is 8.68% of full load (limit 15%).
 - ``scripts/ir_budget.py``: the worst drops sum to 0.310% (VDD) and 0.322% (VSS) over both
   levels (the top 0.230% and 0.231%, the partition 0.080% and 0.092%), against 3%.
+- ``scripts/xcheck.sh`` (four-state reset check) and the partition's floorplan check pass.
+
+``make -j2 signoff`` therefore ends with an error from ``layer-rc`` and ``stage-margins`` alone
+(04:39), both listed in ``signoff/pending``.
 
 The stricter antenna probe
 --------------------------
