@@ -291,8 +291,9 @@ the second pass's routing took one of them from 235.9 to 218.7.
 What this run does not show
 ---------------------------
 
-- The top's hand-off views, ``make check-views`` on them, and the top's sign-off with
-  ``--release`` had not finished when this record was written, so ``v1.0`` is not tagged.
+- The top's hand-off views and ``make check-views`` on them were not built, so ``v1.0`` is not
+  tagged. The top's sign-off with ``--release`` (``-j 6``, 04:20 to 04:47) gave ``SIGNOFF PASS
+  regen_top: 31 passed``.
 - The build is not one release command from a single commit: it began at ``a4e291e`` and was
   moved forward while the control unit was being changed. The stages that each later commit
   touched ran again by their content stamps, and both synthesized netlists were compared to

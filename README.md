@@ -74,8 +74,9 @@ finds three partition inputs over the ratio of 220 that the sign-off command's n
 neither the flow nor the sign-off sees. No ECO script or patch outside the flow exists: the
 ECO and sizing stages are part of every build.
 
-The block is **not yet released**: the top's hand-off views and its `--release` sign-off had not
-finished when this was written, and `v1.0` is not tagged. The partition's views pass
+The top also gives **SIGNOFF PASS** with `--release` (04:20 to 04:47). The block is **not yet
+released**: the top's hand-off views and `make check-views` on them have not been built, and
+`v1.0` is not tagged. The partition's views pass
 `scripts/check_views.py`.
 
 On this machine the partition's stages took 55 minutes and the top's about 2.5 hours to its final
